@@ -1,0 +1,67 @@
+# conv_engine: the top, with four strip_unit partitions.
+kind = "block"
+kit = "asap7"
+cells = 30000                  # twice the planned 15,000 of the top's own logic
+
+[limits]
+ir_drop_pct = 2.0              # the top's share of the 3% static drop
+
+[routing]
+top_layer = "M7"
+
+[power.macro_mw]
+fakeram_256x128 = 5.0
+
+[timing]
+max_delay_ns = 0.943           # bound on a crossing or an asynchronous input
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.943              # 1.06 GHz at SS, 0.63 V, 100 C
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func"]
+period_ns = 5.0                # APB at 200 MHz, asynchronous to clk
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.port]]
+name = ["m_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["s_apb_*", "irq"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]         # any other synchronous port, as the NoC side
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[goal]]
+figure = "bench_tile_cycles"   # steady-state cycles per tile of one partition
+max = 256
