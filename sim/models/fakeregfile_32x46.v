@@ -1,0 +1,27 @@
+// Simulation model of the fakeregfile_32x46 macro: one read and one write
+// port, a masked write replaces the selected bits
+module fakeregfile_32x46 (
+  input             rclk,
+  input             wclk,
+  input             ren_in,
+  input      [4:0]  raddr_in,
+  output reg [45:0] rdata_out,
+  input             wen_in,
+  input      [4:0]  waddr_in,
+  input      [45:0] wdata_in,
+  input      [45:0] wmask_in
+);
+
+  reg [45:0] mem [0:31];
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+endmodule
