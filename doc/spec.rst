@@ -104,7 +104,9 @@ Each partition gets two per-round settings: ``left`` (the strip is strip 0)
 and ``cols``, the number of frame columns from the strip's first column to
 the frame's right edge, saturated at 67, or 0 for no strip. Any pixel of any
 layer in strip column ``x`` (counted from ``x0``) is outside the frame when
-``x < 0`` and ``left`` is set, or when ``x >= cols``. The count must reach
+``x < 0`` and ``left`` is set, or when ``x >= cols``. With ``cols = 0`` every
+pixel counts as outside, columns -3 to -1 included, because such a partition
+receives no input and its output is discarded. The count must reach
 67 because a three-layer group reads three columns past the strip, and a
 strip whose neighbour holds only one or two columns must know which of them
 exist (``W = 1922``: strip 29 has ``cols = 66``).
