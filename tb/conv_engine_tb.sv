@@ -1,0 +1,1174 @@
+// Self-checking testbench of conv_engine, one scenario per run
+module conv_engine_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import conv_engine_tb_pkg::*;
+
+  localparam int REPORT_LIMIT = 8;
+  localparam logic [11:0] UNMAPPED [6] = '{12'h014, 12'h018, 12'h01C, 12'h044, 12'h100, 12'hFFC};
+
+  // clocks and resets
+  real clk_period = 0.943;
+  real clk_high;
+  real pclk_period = 5.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  longint cycle = 0;
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  int read_latency = 8;
+  int stall_percent = 0;
+  int gap_percent = 0;
+  int watchdog_us = 4000;
+  int errors = 0;
+
+  // engine ports
+  logic [3:0]   m_axi_awid;
+  logic [39:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [127:0] m_axi_wdata;
+  logic [15:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [3:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [3:0]   m_axi_arid;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [3:0]   m_axi_rid;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic         s_apb_psel;
+  logic         s_apb_penable;
+  logic         s_apb_pwrite;
+  logic [11:0]  s_apb_paddr;
+  logic [31:0]  s_apb_pwdata;
+  logic [31:0]  s_apb_prdata;
+  logic         s_apb_pready;
+  logic         s_apb_pslverr;
+  logic         irq;
+  logic [20:0]  scan_out;
+
+  conv_engine dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .m_axi_awid      (m_axi_awid),
+    .m_axi_awaddr    (m_axi_awaddr),
+    .m_axi_awlen     (m_axi_awlen),
+    .m_axi_awsize    (m_axi_awsize),
+    .m_axi_awburst   (m_axi_awburst),
+    .m_axi_awvalid   (m_axi_awvalid),
+    .m_axi_awready   (m_axi_awready),
+    .m_axi_wdata     (m_axi_wdata),
+    .m_axi_wstrb     (m_axi_wstrb),
+    .m_axi_wlast     (m_axi_wlast),
+    .m_axi_wvalid    (m_axi_wvalid),
+    .m_axi_wready    (m_axi_wready),
+    .m_axi_bid       (m_axi_bid),
+    .m_axi_bresp     (m_axi_bresp),
+    .m_axi_bvalid    (m_axi_bvalid),
+    .m_axi_bready    (m_axi_bready),
+    .m_axi_arid      (m_axi_arid),
+    .m_axi_araddr    (m_axi_araddr),
+    .m_axi_arlen     (m_axi_arlen),
+    .m_axi_arsize    (m_axi_arsize),
+    .m_axi_arburst   (m_axi_arburst),
+    .m_axi_arvalid   (m_axi_arvalid),
+    .m_axi_arready   (m_axi_arready),
+    .m_axi_rid       (m_axi_rid),
+    .m_axi_rdata     (m_axi_rdata),
+    .m_axi_rresp     (m_axi_rresp),
+    .m_axi_rlast     (m_axi_rlast),
+    .m_axi_rvalid    (m_axi_rvalid),
+    .m_axi_rready    (m_axi_rready),
+    .s_apb_psel      (s_apb_psel),
+    .s_apb_penable   (s_apb_penable),
+    .s_apb_pwrite    (s_apb_pwrite),
+    .s_apb_paddr     (s_apb_paddr),
+    .s_apb_pwdata    (s_apb_pwdata),
+    .s_apb_prdata    (s_apb_prdata),
+    .s_apb_pready    (s_apb_pready),
+    .s_apb_pslverr   (s_apb_pslverr),
+    .irq             (irq),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (21'd0),
+    .scan_out        (scan_out)
+  );
+
+  axi_slave_memory u_memory (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awid    (m_axi_awid),
+    .awaddr  (m_axi_awaddr),
+    .awlen   (m_axi_awlen),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .wlast   (m_axi_wlast),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .bid     (m_axi_bid),
+    .bresp   (m_axi_bresp),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready),
+    .arid    (m_axi_arid),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .rid     (m_axi_rid),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready)
+  );
+
+  axi_protocol_checker u_checker (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awid    (m_axi_awid),
+    .awaddr  (m_axi_awaddr),
+    .awlen   (m_axi_awlen),
+    .awsize  (m_axi_awsize),
+    .awburst (m_axi_awburst),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .wlast   (m_axi_wlast),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .bid     (m_axi_bid),
+    .bresp   (m_axi_bresp),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready),
+    .arid    (m_axi_arid),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .rid     (m_axi_rid),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready)
+  );
+
+  apb_driver u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (s_apb_psel),
+    .penable (s_apb_penable),
+    .pwrite  (s_apb_pwrite),
+    .paddr   (s_apb_paddr),
+    .pwdata  (s_apb_pwdata),
+    .prdata  (s_apb_prdata),
+    .pready  (s_apb_pready),
+    .pslverr (s_apb_pslverr)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    clk_high = $floor(clk_period * 500.0) / 1000.0;
+    forever begin
+      #(clk_period - clk_high);
+      clk = 1'b1;
+      #(clk_high);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      #(pclk_period / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // bus activity, for quiet checks and the throughput figure
+  axi_event_t write_log [$];
+  axi_event_t write_event;
+  bit log_writes = 1'b0;
+  longint last_activity = 0;
+  longint engine_valid_cycles = 0;
+  int write_addresses = 0;
+  int read_addresses = 0;
+  int reads_before_write = 0;
+  int last_long_read = -1;
+  int irq_rises = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n) begin
+      if (m_axi_arvalid || m_axi_awvalid || m_axi_wvalid) begin
+        engine_valid_cycles++;
+        last_activity = cycle;
+      end
+      if (m_axi_rvalid || m_axi_bvalid)
+        last_activity = cycle;
+      if (m_axi_arvalid && m_axi_arready) begin
+        if (write_addresses == 0 && m_axi_arlen != 8'd0)
+          last_long_read = read_addresses;
+        read_addresses++;
+      end
+      if (m_axi_awvalid && m_axi_awready) begin
+        if (write_addresses == 0)
+          reads_before_write = read_addresses;
+        write_addresses++;
+        if (log_writes) begin
+          write_event.cycle = cycle;
+          write_event.address = m_axi_awaddr;
+          write_event.beats = int'(m_axi_awlen) + 1;
+          write_log.push_back(write_event);
+        end
+      end
+    end
+  end
+
+  always @(posedge irq)
+    irq_rises++;
+
+  // watchdog
+  initial begin
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    #(watchdog_us * 1000.0);
+    $display("BENCH FAIL: watchdog expired after %0d us in test %s", watchdog_us, test_name);
+    $finish;
+  end
+
+  //--------------------------------------------------------------------------
+  // reporting
+
+  function automatic void failure(string message);
+    errors++;
+    $display("BENCH FAIL: %s", message);
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    total = errors + u_checker.errors + u_apb.errors + u_memory.range_errors;
+    $display("test %s: %0d bench, %0d AXI, %0d APB and %0d range errors, %0d cycles",
+             test_name, errors, u_checker.errors, u_apb.errors, u_memory.range_errors, cycle);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", total, test_name);
+    $finish;
+  endtask
+
+  task automatic abort_run(string message);
+    failure(message);
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // test cases
+
+  string case_name = "";
+  logic [127:0] expected [0:MEMORY_WORDS-1];
+  logic [31:0] group_words [0:GROUP_FIELDS*MAX_GROUPS];
+  group_t groups [MAX_GROUPS];
+  int group_count = 0;
+
+  task automatic require_file(string path);
+    int file;
+    file = $fopen(path, "r");
+    if (file == 0)
+      abort_run($sformatf("cannot read %s", path));
+    $fclose(file);
+  endtask
+
+  task automatic load_case(string name);
+    string directory;
+    directory = {"tests/cases/", name, "/"};
+    require_file({directory, "memory.hex"});
+    require_file({directory, "expected.hex"});
+    require_file({directory, "groups.hex"});
+
+    u_memory.load({directory, "memory.hex"});
+    for (int i = 0; i < MEMORY_WORDS; i++)
+      expected[i] = '0;
+    $readmemh({directory, "expected.hex"}, expected);
+    for (int i = 0; i <= GROUP_FIELDS * MAX_GROUPS; i++)
+      group_words[i] = '0;
+    $readmemh({directory, "groups.hex"}, group_words);
+
+    group_count = int'(group_words[0]);
+    if (group_count < 1 || group_count > MAX_GROUPS)
+      abort_run($sformatf("case %s lists %0d groups", name, group_count));
+    for (int g = 0; g < group_count; g++) begin
+      for (int f = 0; f < GROUP_FIELDS; f++)
+        groups[g].words[f] = group_words[1 + GROUP_FIELDS * g + f];
+      groups[g].input_address = {groups[g].words[1][7:0], groups[g].words[0]};
+      groups[g].output_address = {groups[g].words[3][7:0], groups[g].words[2]};
+      groups[g].weight_address = {groups[g].words[5][7:0], groups[g].words[4]};
+      groups[g].width = int'(groups[g].words[6]);
+      groups[g].height = int'(groups[g].words[7]);
+      groups[g].layers = int'(groups[g].words[8]);
+      $display("case %s group %0d: %0d x %0d, %0d layers, in 0x%0h out 0x%0h weights 0x%0h",
+               name, g, groups[g].width, groups[g].height, groups[g].layers,
+               groups[g].input_address, groups[g].output_address, groups[g].weight_address);
+    end
+    case_name = name;
+  endtask
+
+  // the group whose output frame holds a memory word, and the pixel
+  function automatic int locate(int word, output int y, output int x);
+    longint offset;
+    for (int g = 0; g < group_count; g++) begin
+      offset = longint'(word) - longint'(groups[g].output_address >> 4);
+      if (offset >= 0 && offset < longint'(groups[g].width) * groups[g].height) begin
+        y = int'(offset / groups[g].width);
+        x = int'(offset % groups[g].width);
+        return g;
+      end
+    end
+    y = -1;
+    x = -1;
+    return -1;
+  endfunction
+
+  function automatic void report_mismatch(string label, int word);
+    int g;
+    int y;
+    int x;
+    g = locate(word, y, x);
+    if (g >= 0)
+      failure($sformatf("case %s, %s: group %0d pixel (row %0d, column %0d) at 0x%05h: expected %032h, got %032h",
+                        case_name, label, g, y, x, 16 * word, expected[word], u_memory.mem[word]));
+    else
+      failure($sformatf("case %s, %s: word at 0x%05h outside every output frame: expected %032h, got %032h",
+                        case_name, label, 16 * word, expected[word], u_memory.mem[word]));
+  endfunction
+
+  task automatic compare_memory(string label);
+    int mismatches;
+    mismatches = 0;
+    for (int word = 0; word < MEMORY_WORDS; word++) begin
+      if (u_memory.mem[word] !== expected[word]) begin
+        mismatches++;
+        if (mismatches <= REPORT_LIMIT)
+          report_mismatch(label, word);
+      end
+    end
+    if (mismatches > 0)
+      failure($sformatf("case %s, %s: %0d of %0d memory words differ", case_name, label, mismatches, MEMORY_WORDS));
+    else
+      $display("case %s, %s: all %0d memory words match", case_name, label, MEMORY_WORDS);
+  endtask
+
+  function automatic int group_mismatches(int g, bit report, string label);
+    int first;
+    int mismatches;
+    first = int'(groups[g].output_address >> 4);
+    mismatches = 0;
+    for (int word = first; word < first + groups[g].width * groups[g].height; word++) begin
+      if (u_memory.mem[word] !== expected[word]) begin
+        mismatches++;
+        if (report && mismatches <= REPORT_LIMIT)
+          report_mismatch(label, word);
+      end
+    end
+    if (report && mismatches > 0)
+      failure($sformatf("case %s, %s: %0d pixels of group %0d differ", case_name, label, mismatches, g));
+    return mismatches;
+  endfunction
+
+  task automatic compare_group(int g, string label);
+    if (group_mismatches(g, 1'b1, label) == 0)
+      $display("case %s, %s: group %0d output matches", case_name, label, g);
+  endtask
+
+  // fill a group's output frame so that a rerun must write every pixel again
+  task automatic poison_group(int g);
+    int first;
+    first = int'(groups[g].output_address >> 4);
+    for (int word = first; word < first + groups[g].width * groups[g].height; word++)
+      u_memory.mem[word] = {4{32'hDEAD_0000 | 32'(word & 16'hFFFF)}};
+  endtask
+
+  function automatic int rounds_of(int g);
+    return (((groups[g].width + 63) / 64) + 3) / 4;
+  endfunction
+
+  function automatic int steps_of(int g);
+    return (groups[g].layers == 1) ? groups[g].height / 2 : groups[g].height / 2 + 1;
+  endfunction
+
+  function automatic int tiles_per_step(int layers);
+    return 32 * layers + layers * (layers - 1) / 2;
+  endfunction
+
+  // generous bound on a group's run time, in core cycles
+  function automatic longint group_budget(int g);
+    return 3 * longint'(rounds_of(g)) * steps_of(g) * tiles_per_step(groups[g].layers) * 256
+           + 40 * longint'(read_latency) * steps_of(g) * rounds_of(g) + 50000;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // register access
+
+  task automatic program_group(int g);
+    for (int f = 0; f < GROUP_FIELDS; f++)
+      u_apb.write_register(descriptor_offset(f), groups[g].words[f]);
+  endtask
+
+  task automatic check_descriptor(int g);
+    for (int f = 0; f < GROUP_FIELDS; f++)
+      u_apb.check_register(descriptor_offset(f), groups[g].words[f], register_mask(descriptor_offset(f)));
+  endtask
+
+  task automatic start_group(bit expect_error = 1'b0);
+    u_apb.write_register(REG_CTRL, 32'h1, expect_error);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    u_apb.read_register(REG_STATUS, status);
+  endtask
+
+  task automatic wait_pclk(int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // poll STATUS until the masked bits are clear
+  task automatic wait_status_clear(logic [31:0] mask, longint budget, int interval, string what);
+    logic [31:0] status;
+    longint deadline;
+    deadline = cycle + budget;
+    forever begin
+      read_status(status);
+      if ((status & mask) == 0)
+        break;
+      if (cycle > deadline)
+        abort_run($sformatf("timeout after %0d cycles waiting for %s (STATUS 0x%0h)", budget, what, status));
+      wait_pclk(interval);
+    end
+  endtask
+
+  // wait until every started group has reported done, clearing DONE
+  task automatic wait_groups_done(longint budget, bit use_irq);
+    logic [31:0] status;
+    longint deadline;
+    deadline = cycle + budget;
+    forever begin
+      if (use_irq) begin
+        while (irq !== 1'b1 && cycle <= deadline)
+          @(posedge pclk);
+        u_apb.write_register(REG_IRQ_STATUS, IRQ_DONE);
+      end else begin
+        wait_pclk(40);
+      end
+      read_status(status);
+      if ((status & (STATUS_PENDING | STATUS_BUSY)) == 0)
+        break;
+      if (cycle > deadline)
+        abort_run($sformatf("timeout after %0d cycles waiting for done (STATUS 0x%0h)", budget, status));
+    end
+  endtask
+
+  // start the groups of the loaded case one after another, each queued
+  // behind the one before as soon as no start is pending
+  task automatic run_groups(int first, int last, bit use_irq);
+    longint budget;
+    budget = 0;
+    for (int g = first; g <= last; g++) begin
+      budget += group_budget(g);
+      if (g > first)
+        wait_status_clear(STATUS_PENDING, group_budget(g - 1), 10, "the queue to take a start");
+      program_group(g);
+      start_group();
+    end
+    wait_groups_done(budget, use_irq);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // resets
+
+  task automatic reset_all();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #20.3;
+    presetn = 1'b1;
+    #11.7;
+    rst_n = 1'b1;
+    wait_status_clear(STATUS_RESET, 2000, 1, "the reset notices to clear");
+    u_apb.check_register(REG_STATUS, 32'h0);
+  endtask
+
+  // a core reset of the given width, starting a fraction into a clock cycle
+  task automatic pulse_core_reset(real width, real phase);
+    @(posedge clk);
+    #(phase * clk_period);
+    rst_n = 1'b0;
+    #(width);
+    rst_n = 1'b1;
+  endtask
+
+  // An APB reset that ends between two edges. It returns just after the
+  // next edge, so that a transfer started at once completes on the first
+  // edge after the reset synchronizer has released.
+  task automatic pulse_apb_reset(int length);
+    @(posedge pclk);
+    #(0.3 * pclk_period);
+    presetn = 1'b0;
+    #0.001;
+    if (s_apb_pready !== 1'b0 || irq !== 1'b0)
+      failure($sformatf("PREADY %b and irq %b 1 ps after presetn fell", s_apb_pready, irq));
+    repeat (length) @(posedge pclk);
+    #(0.4 * pclk_period);
+    presetn = 1'b1;
+    @(posedge pclk);
+  endtask
+
+  // START written back to back from now until it is taken
+  task automatic start_first_allowed(string when, output int attempts);
+    logic [31:0] unused;
+    logic error;
+    attempts = 0;
+    do begin
+      u_apb.transfer(1'b1, REG_CTRL, 32'h1, unused, error);
+      attempts++;
+      if (attempts > 400)
+        abort_run($sformatf("START refused %0d times %s", attempts, when));
+    end while (error === 1'b1);
+    $display("START taken at attempt %0d %s", attempts, when);
+  endtask
+
+  // A core reset of 40 ns, with START attempts from four pclk cycles after
+  // it falls, when RESET must already show, until one is taken.
+  task automatic core_reset_then_start(string when);
+    int attempts;
+    fork
+      pulse_core_reset(40.0, 0.2);
+      begin
+        @(negedge rst_n);
+        wait_pclk(4);
+        start_first_allowed(when, attempts);
+      end
+    join
+    if (attempts < 2)
+      failure($sformatf("START taken while rst_n was low %s", when));
+  endtask
+
+  // the engine must stay off the bus and report nothing without a START
+  task automatic check_no_group(longint since_valid_cycles, int since_irq_rises, string when);
+    wait_cycles(3000);
+    if (engine_valid_cycles != since_valid_cycles)
+      failure($sformatf("engine drove AXI valids without a START %s", when));
+    if (irq_rises != since_irq_rises)
+      failure($sformatf("irq rose without a START %s", when));
+    u_apb.check_register(REG_STATUS, 32'h0);
+    u_apb.check_register(REG_IRQ_STATUS, 32'h0, IRQ_DONE);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // throughput from the AW handshakes of each round's partition-0 strip
+
+  function automatic longint write_cycle(logic [39:0] address, int occurrence);
+    int seen;
+    seen = 0;
+    foreach (write_log[i]) begin
+      if (address >= write_log[i].address && address < write_log[i].address + 40'(16 * write_log[i].beats)) begin
+        if (seen == occurrence)
+          return write_log[i].cycle;
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int step_of_band(int g, int band);
+    return (groups[g].layers == 1) ? band : band + 1;
+  endfunction
+
+  function automatic real measure_tile_cycles(int g, output int intervals);
+    real worst;
+    real value;
+    logic [39:0] address;
+    logic [39:0] next_address;
+    int occurrence;
+    int x0;
+    int step;
+    longint first;
+    longint second;
+    worst = 0.0;
+    intervals = 0;
+    for (int r = 0; r < rounds_of(g); r++) begin
+      x0 = 256 * r;
+      for (int b = 0; b + 1 < groups[g].height / 2; b++) begin
+        step = step_of_band(g, b);
+        if (step < 1 || step + 1 > steps_of(g) - 2)
+          continue;
+        address = groups[g].output_address + 40'(16 * (2 * b * groups[g].width + x0));
+        next_address = address + 40'(16 * 2 * groups[g].width);
+        occurrence = 0;
+        for (int h = 0; h < g; h++)
+          if (address >= groups[h].output_address
+              && address < groups[h].output_address + 40'(16 * groups[h].width * groups[h].height))
+            occurrence++;
+        first = write_cycle(address, occurrence);
+        second = write_cycle(next_address, occurrence);
+        if (first < 0 || second < 0) begin
+          failure($sformatf("group %0d round %0d: no AW for rows %0d or %0d at column %0d", g, r, 2 * b, 2 * b + 2, x0));
+          continue;
+        end
+        value = real'(second - first) / tiles_per_step(groups[g].layers);
+        intervals++;
+        if (value > worst)
+          worst = value;
+      end
+    end
+    return worst;
+  endfunction
+
+  task automatic check_tile_cycles(int g, string figure);
+    real worst;
+    int intervals;
+    worst = measure_tile_cycles(g, intervals);
+    if (intervals == 0) begin
+      failure($sformatf("group %0d has no pair of full band-steps to measure", g));
+      return;
+    end
+    $display("group %0d (%0d layers): %0d band-step intervals, at most %.2f cycles per tile",
+             g, groups[g].layers, intervals, worst);
+    if (figure != "")
+      $display("FIGURE %s %.2f", figure, worst);
+    if (worst > 256.0)
+      failure($sformatf("group %0d takes %.2f cycles per tile in a full band-step, over 256", g, worst));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // runs
+
+  task automatic run_workload();
+    real worst;
+    real value;
+    int intervals;
+    real start_ns;
+    longint start_cycle;
+    logic [31:0] status;
+
+    load_case("workload");
+    if (group_count < 2)
+      abort_run("case workload needs two groups");
+    u_apb.write_register(REG_IRQ_ENABLE, IRQ_DONE);
+    log_writes = 1'b1;
+    start_ns = $realtime;
+    start_cycle = cycle;
+    $display("FIGURE busy_start_ns %.1f", start_ns);
+
+    // the second group is queued while the first runs
+    program_group(0);
+    start_group();
+    wait_status_clear(STATUS_PENDING, group_budget(0), 10, "the first start to be taken");
+    program_group(1);
+    start_group();
+    read_status(status);
+    if ((status & STATUS_BUSY) == 0 || irq !== 1'b0)
+      failure($sformatf("first group not running when the second was queued (STATUS 0x%0h)", status));
+    wait_groups_done(group_budget(0) + group_budget(1), 1'b1);
+    if (group_count > 2)
+      run_groups(2, group_count - 1, 1'b1);
+    $display("FIGURE busy_end_ns %.1f", $realtime);
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+    compare_memory("after every group");
+
+    worst = 0.0;
+    for (int g = 0; g < group_count; g++) begin
+      value = measure_tile_cycles(g, intervals);
+      $display("group %0d (%0d layers): %0d band-step intervals, at most %.2f cycles per tile",
+               g, groups[g].layers, intervals, value);
+      if (intervals == 0)
+        failure($sformatf("group %0d has no pair of full band-steps to measure", g));
+      if (value > worst)
+        worst = value;
+    end
+    $display("FIGURE tile_cycles %.2f", worst);
+    if (worst > 256.0)
+      failure($sformatf("%.2f cycles per tile in a full band-step, over 256", worst));
+  endtask
+
+  task automatic run_idle();
+    logic [31:0] value;
+    logic [31:0] random_state;
+    logic [11:0] offset;
+    logic [31:0] shadow [logic [11:0]];
+    int irq_before;
+
+    random_state = next_random(32'(seed));
+    irq_before = irq_rises;
+    $display("FIGURE idle_start_ns %.1f", $realtime);
+
+    // reset values
+    u_apb.check_register(REG_CTRL, 32'h0);
+    u_apb.check_register(REG_IRQ_ENABLE, 32'h0);
+    u_apb.check_register(REG_IRQ_STATUS, 32'h0);
+    u_apb.check_register(REG_ERROR, 32'h0);
+    for (int f = 0; f < GROUP_FIELDS; f++) begin
+      u_apb.check_register(descriptor_offset(f), 32'h0);
+      shadow[descriptor_offset(f)] = 32'h0;
+    end
+    shadow[REG_IRQ_ENABLE] = 32'h0;
+
+    // random register traffic while the engine waits for a start
+    for (int i = 0; i < 1200; i++) begin
+      random_state = next_random(random_state);
+      case (random_state[3:0])
+        4'd0: offset = REG_IRQ_ENABLE;
+        4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9: offset = descriptor_offset(int'(random_state[3:0]) - 1);
+        4'd10: offset = REG_STATUS;
+        4'd11: offset = REG_IRQ_STATUS;
+        4'd12: offset = REG_ERROR;
+        default: offset = UNMAPPED[random_state[6:4] % 6];
+      endcase
+      value = next_random(random_state ^ 32'h5A5A_0F0F);
+      if (shadow.exists(offset)) begin
+        u_apb.write_register(offset, value);
+        shadow[offset] = value & register_mask(offset);
+        u_apb.check_register(offset, shadow[offset]);
+      end else if (offset == REG_STATUS) begin
+        u_apb.check_register(offset, 32'h0);
+      end else if (offset == REG_IRQ_STATUS || offset == REG_ERROR) begin
+        u_apb.write_register(offset, value);
+        u_apb.check_register(offset, 32'h0);
+      end else begin
+        u_apb.read_register(offset, value, 1'b1);
+        if (value !== 32'h0)
+          failure($sformatf("unmapped offset 0x%03h reads 0x%08h", offset, value));
+        u_apb.write_register(offset, 32'hFFFF_FFFF, 1'b1);
+      end
+    end
+
+    if (engine_valid_cycles != 0)
+      failure("engine used the AXI port in the idle run");
+    if (irq_rises != irq_before || irq !== 1'b0)
+      failure("irq rose in the idle run");
+    $display("idle run: %0d APB transfers", u_apb.transfers);
+    $display("FIGURE idle_end_ns %.1f", $realtime);
+  endtask
+
+  task automatic run_layers12();
+    bit measured;
+    load_case("layers12");
+    if (group_count < 2)
+      abort_run("case layers12 needs two groups");
+    log_writes = 1'b1;
+    u_apb.write_register(REG_IRQ_ENABLE, IRQ_DONE);
+    run_groups(0, group_count - 1, 1'b1);
+    compare_memory("after every group");
+    measured = 1'b0;
+    for (int g = 0; g < group_count; g++) begin
+      if (groups[g].layers == 1) begin
+        check_tile_cycles(g, "one_layer_tile_cycles");
+        measured = 1'b1;
+      end else begin
+        check_tile_cycles(g, (groups[g].layers == 2) ? "two_layer_tile_cycles" : "");
+      end
+    end
+    if (!measured)
+      failure("case layers12 has no one-layer group");
+  endtask
+
+  task automatic run_cases(string list);
+    string name;
+    int begin_index;
+    begin_index = 0;
+    u_apb.write_register(REG_IRQ_ENABLE, IRQ_DONE);
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ":") begin
+        name = list.substr(begin_index, i - 1);
+        begin_index = i + 1;
+        load_case(name);
+        run_groups(0, group_count - 1, 1'b1);
+        compare_memory("after every group");
+      end
+    end
+  endtask
+
+  // invalid descriptors, unmapped offsets and starts refused while PENDING
+  task automatic run_banks();
+    logic [31:0] value;
+    logic [31:0] status;
+    longint valid_before;
+
+    load_case("banks");
+    if (group_count < 3)
+      abort_run("case banks needs three groups");
+    u_apb.write_register(REG_IRQ_ENABLE, IRQ_DONE);
+    valid_before = engine_valid_cycles;
+
+    // invalid descriptors start nothing
+    program_group(0);
+    u_apb.check_register(REG_CTRL, 32'h0);
+    u_apb.write_register(REG_WIDTH, groups[0].words[6] + 1);
+    start_group(1'b1);
+    u_apb.write_register(REG_WIDTH, 32'h0);
+    start_group(1'b1);
+    u_apb.write_register(REG_WIDTH, 32'd4098);
+    start_group(1'b1);
+    u_apb.write_register(REG_WIDTH, groups[0].words[6]);
+    u_apb.write_register(REG_HEIGHT, groups[0].words[7] + 1);
+    start_group(1'b1);
+    u_apb.write_register(REG_HEIGHT, 32'h0);
+    start_group(1'b1);
+    u_apb.write_register(REG_HEIGHT, 32'd4098);
+    start_group(1'b1);
+    u_apb.write_register(REG_HEIGHT, groups[0].words[7]);
+    u_apb.write_register(REG_LAYERS, 32'h0);
+    start_group(1'b1);
+    u_apb.write_register(REG_LAYERS, groups[0].words[8]);
+
+    // unmapped offsets answer PSLVERR, read 0 and change nothing
+    for (int i = 0; i < 6; i++) begin
+      u_apb.write_register(UNMAPPED[i], 32'hFFFF_FFFF, 1'b1);
+      u_apb.read_register(UNMAPPED[i], value, 1'b1);
+      if (value !== 32'h0)
+        failure($sformatf("unmapped offset 0x%03h reads 0x%08h", UNMAPPED[i], value));
+    end
+    check_descriptor(0);
+    u_apb.check_register(REG_IRQ_ENABLE, IRQ_DONE);
+
+    // byte offsets inside a word decode to the word
+    u_apb.check_register(REG_WIDTH | 12'h2, groups[0].words[6], register_mask(REG_WIDTH));
+    u_apb.check_register(REG_STATUS, 32'h0);
+    wait_cycles(200);
+    if (engine_valid_cycles != valid_before)
+      failure("an invalid descriptor or unmapped write started the engine");
+
+    // three groups back to back, the third start pending
+    start_group();
+    wait_status_clear(STATUS_PENDING, group_budget(0), 10, "the first start to be taken");
+    program_group(1);
+    start_group();
+    wait_status_clear(STATUS_PENDING, group_budget(0), 10, "the second start to be queued");
+    program_group(2);
+    start_group();
+    read_status(status);
+    if ((status & (STATUS_PENDING | STATUS_BUSY)) != (STATUS_PENDING | STATUS_BUSY))
+      failure($sformatf("STATUS 0x%0h with one group running, one queued and one pending", status));
+    for (int f = 0; f < GROUP_FIELDS; f++)
+      u_apb.write_register(descriptor_offset(f), ~groups[0].words[f], 1'b1);
+    start_group(1'b1);
+    check_descriptor(2);
+    read_status(status);
+    if ((status & STATUS_PENDING) == 0)
+      failure("PENDING fell before the first group ended; the refused writes were not tested while pending");
+    wait_groups_done(group_budget(0) + group_budget(1) + group_budget(2), 1'b1);
+    compare_memory("after three groups");
+  endtask
+
+  task automatic run_errors();
+    int irq_before;
+
+    load_case("errors");
+    u_memory.read_error_every = 97;
+    u_memory.write_error_every = 23;
+    u_apb.write_register(REG_IRQ_ENABLE, 32'h0);
+    irq_before = irq_rises;
+
+    program_group(0);
+    start_group();
+    wait_groups_done(group_budget(0), 1'b0);
+    $display("group 0: %0d read beats with SLVERR, %0d B responses with SLVERR",
+             u_memory.read_errors, u_memory.write_errors);
+    if (u_memory.read_errors == 0 || u_memory.write_errors == 0)
+      failure("the errors case drew no SLVERR on R or on B; the check did not run");
+    if (irq_rises != irq_before)
+      failure("irq rose while IRQ_ENABLE was 0");
+    u_apb.check_register(REG_IRQ_STATUS, IRQ_DONE | IRQ_ERROR);
+    u_apb.check_register(REG_ERROR, 32'h3);
+    compare_group(0, "with error responses");
+
+    // irq follows IRQ_STATUS & IRQ_ENABLE
+    u_apb.write_register(REG_IRQ_ENABLE, IRQ_ERROR);
+    wait_pclk(2);
+    if (irq !== 1'b1)
+      failure("irq low with ERROR pending and enabled");
+    u_apb.write_register(REG_IRQ_ENABLE, IRQ_DONE);
+    wait_pclk(2);
+    if (irq !== 1'b1)
+      failure("irq low with DONE pending and enabled");
+    u_apb.write_register(REG_IRQ_ENABLE, 32'h0);
+    wait_pclk(2);
+    if (irq !== 1'b0)
+      failure("irq high with IRQ_ENABLE 0");
+
+    // write one to clear, and zeros change nothing
+    u_apb.write_register(REG_IRQ_STATUS, 32'h0);
+    u_apb.check_register(REG_IRQ_STATUS, IRQ_DONE | IRQ_ERROR);
+    u_apb.write_register(REG_IRQ_STATUS, IRQ_ERROR);
+    u_apb.check_register(REG_IRQ_STATUS, IRQ_DONE);
+    u_apb.write_register(REG_IRQ_ENABLE, IRQ_ERROR);
+    wait_pclk(2);
+    if (irq !== 1'b0)
+      failure("irq high with ERROR cleared and only ERROR enabled");
+    u_apb.write_register(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+    wait_pclk(2);
+    if (irq !== 1'b1)
+      failure("irq low with DONE pending and enabled");
+    u_apb.write_register(REG_IRQ_STATUS, IRQ_DONE);
+    wait_pclk(2);
+    if (irq !== 1'b0)
+      failure("irq high after DONE was cleared");
+    u_apb.check_register(REG_IRQ_STATUS, 32'h0);
+    u_apb.write_register(REG_ERROR, 32'h0);
+    u_apb.check_register(REG_ERROR, 32'h3);
+    u_apb.write_register(REG_ERROR, 32'h1);
+    u_apb.check_register(REG_ERROR, 32'h2);
+    u_apb.write_register(REG_ERROR, 32'h2);
+    u_apb.check_register(REG_ERROR, 32'h0);
+
+    // a clean group afterwards reports DONE alone
+    if (group_count > 1) begin
+      u_memory.read_error_every = 0;
+      u_memory.write_error_every = 0;
+      u_apb.write_register(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+      for (int g = 1; g < group_count; g++) begin
+        program_group(g);
+        start_group();
+        wait_status_clear(STATUS_PENDING | STATUS_BUSY, group_budget(g), 40, "a clean group");
+        u_apb.check_register(REG_IRQ_STATUS, IRQ_DONE);
+        u_apb.check_register(REG_ERROR, 32'h0);
+        u_apb.write_register(REG_IRQ_STATUS, IRQ_DONE);
+      end
+    end
+    compare_memory("after every group");
+  endtask
+
+  // each reset alone, in mid-traffic and after one and two groups
+  task automatic run_resets();
+    int attempts;
+    longint valid_before;
+    int irq_before;
+    int first;
+    int second;
+    longint deadline;
+
+    load_case("resets");
+    first = 0;
+    second = (group_count > 1) ? 1 : 0;
+    u_apb.write_register(REG_IRQ_ENABLE, IRQ_DONE);
+
+    // a 2 ns core reset while idle
+    valid_before = engine_valid_cycles;
+    irq_before = irq_rises;
+    pulse_core_reset(2.0, 0.4);
+    wait_status_clear(STATUS_RESET, 2000, 1, "RESET after a 2 ns core reset");
+    check_no_group(valid_before, irq_before, "after a 2 ns core reset");
+
+    // an 8 ns core reset while a start is pending
+    program_group(first);
+    start_group();
+    pulse_core_reset(8.0, 0.7);
+    valid_before = engine_valid_cycles;
+    irq_before = irq_rises;
+    wait_status_clear(STATUS_RESET, 2000, 1, "RESET after an 8 ns core reset");
+    check_no_group(valid_before, irq_before, "after an 8 ns core reset during a pending start");
+
+    // a clean run, which also finds the last read burst before the first write
+    check_descriptor(first);
+    write_addresses = 0;
+    read_addresses = 0;
+    run_groups(first, first, 1'b0);
+    compare_group(first, "first clean run");
+    $display("%0d read bursts before the first write burst, the last long one is burst %0d",
+             reads_before_write, last_long_read);
+
+    // core reset after one group, with DONE left set
+    u_apb.check_register(REG_IRQ_STATUS, IRQ_DONE);
+    poison_group(first);
+    core_reset_then_start("after a core reset that followed one group");
+    u_apb.check_register(REG_IRQ_STATUS, IRQ_DONE);
+    u_apb.check_register(REG_IRQ_ENABLE, IRQ_DONE);
+    u_apb.write_register(REG_IRQ_STATUS, IRQ_DONE);
+    wait_status_clear(STATUS_PENDING, group_budget(first), 10, "the start after a core reset");
+    program_group(second);
+    start_group();
+    wait_groups_done(group_budget(first) + group_budget(second), 1'b1);
+    compare_group(first, "after a core reset that followed one group");
+    compare_group(second, "queued behind it");
+
+    // core reset after two groups, keeping the descriptor
+    program_group(first);
+    poison_group(first);
+    core_reset_then_start("after a core reset that followed two groups");
+    wait_groups_done(group_budget(first), 1'b1);
+    compare_group(first, "after a core reset that followed two groups");
+
+    // core reset with a read burst half received and a write burst half sent
+    poison_group(first);
+    u_memory.read_bursts = 0;
+    u_memory.freeze_read_burst = last_long_read;
+    u_memory.freeze_write = 1'b1;
+    start_group();
+    deadline = cycle + group_budget(first);
+    while (!(u_memory.read_frozen && u_memory.write_frozen) && cycle < deadline)
+      @(posedge clk);
+    if (!u_memory.read_frozen || !u_memory.write_frozen)
+      abort_run("no moment with a read burst half received and a write burst half sent");
+    $display("core reset at cycle %0d with a read burst half received and a write burst half sent", cycle);
+    @(posedge clk);
+    #(0.3 * clk_period);
+    rst_n = 1'b0;
+    u_memory.freeze_read_burst = -1;
+    u_memory.freeze_write = 1'b0;
+    wait_pclk(4);
+    u_apb.check_register(REG_STATUS, STATUS_RESET);
+    start_group(1'b1);
+    u_apb.write_register(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+    u_apb.check_register(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+    wait_cycles(12);
+    #(0.4 * clk_period);
+    rst_n = 1'b1;
+    @(posedge pclk);
+    u_apb.write_register(REG_IRQ_ENABLE, IRQ_DONE);
+    u_apb.check_register(REG_IRQ_ENABLE, IRQ_DONE);
+    check_descriptor(first);
+    wait_status_clear(STATUS_RESET, 2000, 0, "RESET after a core reset in mid-traffic");
+    start_group();
+    wait_groups_done(group_budget(first), 1'b0);
+    compare_group(first, "rerun after a core reset in mid-traffic");
+
+    // APB reset after one group, with DONE set
+    if (irq !== 1'b1)
+      failure("irq low with DONE set and enabled");
+    pulse_apb_reset(3);
+    u_apb.write_register(REG_IRQ_ENABLE, IRQ_DONE);
+    u_apb.check_register(REG_IRQ_ENABLE, IRQ_DONE);
+    u_apb.check_register(REG_IRQ_STATUS, 32'h0);
+    u_apb.check_register(REG_ERROR, 32'h0);
+    u_apb.check_register(REG_STATUS, 32'h0, STATUS_PENDING | STATUS_BUSY);
+    for (int f = 0; f < GROUP_FIELDS; f++)
+      u_apb.check_register(descriptor_offset(f), 32'h0);
+    program_group(second);
+    poison_group(second);
+    start_first_allowed("after an APB reset that followed one group", attempts);
+    wait_status_clear(STATUS_PENDING, group_budget(second), 10, "the start after an APB reset");
+    program_group(first);
+    poison_group(first);
+    start_group();
+    wait_groups_done(group_budget(first) + group_budget(second), 1'b1);
+    compare_group(second, "after an APB reset that followed one group");
+    compare_group(first, "queued behind it");
+
+    // APB reset after two groups
+    pulse_apb_reset(2);
+    program_group(first);
+    poison_group(first);
+    u_apb.write_register(REG_IRQ_ENABLE, IRQ_DONE);
+    start_first_allowed("after an APB reset that followed two groups", attempts);
+    wait_groups_done(group_budget(first), 1'b1);
+    compare_group(first, "after an APB reset that followed two groups");
+
+    // APB reset while a group runs
+    program_group(second);
+    poison_group(second);
+    write_addresses = 0;
+    start_group();
+    deadline = cycle + group_budget(second);
+    while (write_addresses < 4 && cycle < deadline)
+      @(posedge clk);
+    pulse_apb_reset(4);
+    irq_before = irq_rises;
+    u_apb.write_register(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+    u_apb.check_register(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+    for (int f = 0; f < GROUP_FIELDS; f++)
+      u_apb.check_register(descriptor_offset(f), 32'h0);
+    u_apb.check_register(REG_STATUS, 32'h0, STATUS_PENDING | STATUS_BUSY);
+    while (cycle < deadline && (group_mismatches(second, 1'b0, "") != 0 || cycle - last_activity < 3000))
+      wait_cycles(500);
+    compare_group(second, "finished across an APB reset");
+    if (irq_rises != irq_before || irq !== 1'b0)
+      failure("irq rose for a group whose done was dropped by an APB reset");
+    u_apb.check_register(REG_IRQ_STATUS, 32'h0);
+    u_apb.check_register(REG_STATUS, 32'h0);
+
+    // and a new start works
+    program_group(first);
+    poison_group(first);
+    start_group();
+    wait_groups_done(group_budget(first), 1'b1);
+    compare_group(first, "started after an APB reset");
+
+    if (group_count > 2)
+      run_groups(2, group_count - 1, 1'b1);
+    compare_memory("after every reset");
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rlat=%d", read_latency));
+    void'($value$plusargs("bp=%d", stall_percent));
+    void'($value$plusargs("gap=%d", gap_percent));
+    u_memory.set_seed(seed);
+    u_memory.read_latency = read_latency;
+    u_memory.stall_percent = stall_percent;
+    u_memory.gap_percent = gap_percent;
+    $display("test %s: seed %0d, read latency %0d, stall %0d%%, gap %0d%%, clk %.3f ns",
+             test_name, seed, read_latency, stall_percent, gap_percent, clk_period);
+
+    reset_all();
+    if (test_name == "workload") begin
+      run_workload();
+    end else if (test_name == "idle") begin
+      run_idle();
+    end else if (test_name == "layers12") begin
+      run_layers12();
+    end else if (test_name == "cases") begin
+      string list;
+      list = "";
+      void'($value$plusargs("cases=%s", list));
+      if (list == "")
+        failure("test cases needs +cases=NAME:NAME");
+      else
+        run_cases(list);
+    end else if (test_name == "banks") begin
+      run_banks();
+    end else if (test_name == "errors") begin
+      run_errors();
+    end else if (test_name == "resets") begin
+      run_resets();
+    end else begin
+      failure($sformatf("unknown test %s", test_name));
+    end
+    finish_run();
+  end
+
+endmodule
