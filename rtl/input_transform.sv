@@ -61,7 +61,8 @@ module input_transform (
   logic [1:0] read_returning_q;
   logic [7:0] column_index;
 
-  assign column_inside = !(left_q && read_column_q < 0) && (read_column_q < $signed({1'b0, cols_q}));
+  // A partition without a strip reads zero everywhere, its halo columns included
+  assign column_inside = (cols_q != 7'd0) && !(left_q && read_column_q < 0) && (read_column_q < $signed({1'b0, cols_q}));
   assign column_index  = 8'(read_column_q + 8'sd3);
 
   always_ff @(posedge clk) begin

@@ -64,18 +64,26 @@ module requantizer (
     shift_rounded_q <= shift_scaled_q;
   end
 
-  // Shift, ReLU and saturation to 0..127
-  logic signed [49:0] quotient;
+  // Shift, ReLU and saturation to 0..127. The sign and the overflow are taken
+  // from the rounded value directly, beside the shift of the seven low bits.
+  logic [49:0] overflow_mask;
+  logic [6:0]  low_bits;
 
-  assign quotient = rounded_q >>> shift_rounded_q;
+  always_comb begin
+    for (int i = 0; i < 50; i++) begin
+      overflow_mask[i] = i >= int'(shift_rounded_q) + 7;
+    end
+  end
+
+  assign low_bits = 7'(rounded_q >>> shift_rounded_q);
 
   always_ff @(posedge clk) begin
-    if (quotient[49]) begin
+    if (rounded_q[49]) begin
       result <= 7'd0;
-    end else if (quotient[48:7] != 42'd0) begin
+    end else if ((rounded_q & overflow_mask) != 50'd0) begin
       result <= 7'd127;
     end else begin
-      result <= quotient[6:0];
+      result <= low_bits;
     end
   end
 

@@ -192,21 +192,61 @@ module strip_sequencer (
   logic [3:0]         walk_ring_q;
   logic [1:0]         margin;
   logic               last_tile;
-  logic               last_step;
-  logic               band_inside;
   logic               skip;
   logic               advance;
   logic               band_end;
   logic               round_end;
 
-  assign margin      = layers - walk_layer_q;
-  assign last_tile   = walk_tile_q == 6'd31 + 6'(margin);
-  assign last_step   = walk_step_q == height[12:1] - 12'd1 + 12'(layers != 2'd1);
-  assign band_inside = inside_frame(15'(walk_row_q), height) || inside_frame(15'(walk_row_q) + 15'sd1, height);
-  assign skip        = walk_active_q && !band_inside;
-  assign advance     = skip || transform_done;
-  assign band_end    = skip || last_tile;
-  assign round_end   = band_end && (walk_layer_q == layers) && last_step;
+  // Band figures, registered in the cycle after the walker moves; the walker
+  // neither skips nor starts a tile in that cycle.
+  logic               walk_moved_q;
+  logic               band_inside_q;
+  logic               last_step_q;
+  logic [3:0]         band_rows_valid_q;
+  logic [12:0]        rows_needed_q;
+  logic [1:0]         band_releases_q;
+  logic [1:0]         band_releases;
+  logic               last_input_band;
+
+  // A band of layer 1 needs input rows up to r + 2 that lie in the frame. It
+  // releases rows r - 1 and r, and the round's last one also r + 1 and r + 2,
+  // counting only rows in the frame. Row r + 2 of the last band is always
+  // past the frame, so a band releases three rows at most.
+  assign last_input_band = walk_row_q + 14'sd2 >= $signed({1'b0, height});
+
+  always_comb begin
+    band_releases = 2'(inside_frame(15'(walk_row_q) - 15'sd1, height))
+                  + 2'(inside_frame(15'(walk_row_q), height));
+    if (last_input_band) begin
+      band_releases = band_releases
+                    + 2'(inside_frame(15'(walk_row_q) + 15'sd1, height));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      walk_moved_q <= 1'b0;
+    end else begin
+      walk_moved_q <= bc_round || advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    band_inside_q <= inside_frame(15'(walk_row_q), height) || inside_frame(15'(walk_row_q) + 15'sd1, height);
+    last_step_q   <= walk_step_q == height[12:1] - 12'd1 + 12'(layers != 2'd1);
+    rows_needed_q <= (walk_row_q + 14'sd3 < $signed({1'b0, height})) ? 13'(walk_row_q + 14'sd3) : height;
+    for (int a = 0; a < 4; a++) begin
+      band_rows_valid_q[a] <= inside_frame(15'(walk_row_q) - 15'sd1 + 15'(a), height);
+    end
+    band_releases_q <= band_releases;
+  end
+
+  assign margin    = layers - walk_layer_q;
+  assign last_tile = walk_tile_q == 6'd31 + 6'(margin);
+  assign skip      = walk_active_q && !walk_moved_q && !band_inside_q;
+  assign advance   = skip || transform_done;
+  assign band_end  = skip || last_tile;
+  assign round_end = band_end && (walk_layer_q == layers) && last_step_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -257,14 +297,11 @@ module strip_sequencer (
   logic        issue_half_q;
   logic [1:0]  half_full_q;
   logic        rows_in;
-  logic [12:0] rows_needed;
   logic        start_now;
   logic        busy_q;
 
-  // A band of layer 1 needs input rows up to r + 2 that lie in the frame
-  assign rows_needed = (walk_row_q + 14'sd3 < $signed({1'b0, height})) ? 13'(walk_row_q + 14'sd3) : height;
-  assign rows_in     = (walk_layer_q != 2'd1) || (comp_cols_q == 7'd0) || (rows_ready_q >= rows_needed);
-  assign start_now   = walk_active_q && band_inside && !busy_q && !half_full_q[fill_half_q] && rows_in;
+  assign rows_in   = (walk_layer_q != 2'd1) || (comp_cols_q == 7'd0) || (rows_ready_q >= rows_needed_q);
+  assign start_now = walk_active_q && !walk_moved_q && band_inside_q && !busy_q && !half_full_q[fill_half_q] && rows_in;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -304,9 +341,6 @@ module strip_sequencer (
   assign window_row_pair = (walk_layer_q == 2'd1) ? walk_ring_q[1:0] : 2'(walk_row_q - 14'sd1);
 
   always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      transform_rows_valid[a] = inside_frame(15'(walk_row_q) - 15'sd1 + 15'(a), height);
-    end
     for (int p = 0; p < 4; p++) begin
       if (walk_layer_q == 2'd1) begin
         window_offset[p]       = 2'(p) - walk_ring_q[1:0];
@@ -320,12 +354,13 @@ module strip_sequencer (
     end
   end
 
-  assign transform_half     = fill_half_q;
-  assign transform_first    = walk_tile_q == 6'd0;
-  assign transform_column   = walk_column_q;
-  assign transform_row_pair = window_row_pair;
-  assign transform_left     = comp_left_q;
-  assign transform_cols     = comp_cols_q;
+  assign transform_half       = fill_half_q;
+  assign transform_rows_valid = band_rows_valid_q;
+  assign transform_first      = walk_tile_q == 6'd0;
+  assign transform_column     = walk_column_q;
+  assign transform_row_pair   = window_row_pair;
+  assign transform_left       = comp_left_q;
+  assign transform_cols       = comp_cols_q;
 
   // Tile tags by half, read by the output transform
   logic [1:0][1:0]  tag_layer_q;
@@ -344,36 +379,21 @@ module strip_sequencer (
   assign tile_row    = $signed(tag_row_q[read_half]);
   assign tile_column = tag_column_q[read_half];
 
-  // Input row releases: band r frees rows r - 1 and r, and the round's last
-  // layer-1 band also r + 1 and r + 2, counting only rows in the frame
-  logic [2:0] release_count;
-  logic [2:0] release_pending_q;
-  logic       last_input_band;
+  // Input row releases, one pulse a cycle
+  logic [1:0] release_count;
+  logic [1:0] release_pending_q;
 
-  assign last_input_band = walk_row_q + 14'sd2 >= $signed({1'b0, height});
-
-  always_comb begin
-    release_count = 3'd0;
-    if (transform_done && (walk_layer_q == 2'd1) && last_tile) begin
-      release_count = 3'(inside_frame(15'(walk_row_q) - 15'sd1, height))
-                    + 3'(inside_frame(15'(walk_row_q), height));
-      if (last_input_band) begin
-        release_count = release_count
-                      + 3'(inside_frame(15'(walk_row_q) + 15'sd1, height))
-                      + 3'(inside_frame(15'(walk_row_q) + 15'sd2, height));
-      end
-    end
-  end
+  assign release_count = (transform_done && (walk_layer_q == 2'd1) && last_tile) ? band_releases_q : 2'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      release_pending_q <= 3'd0;
+      release_pending_q <= 2'd0;
     end else begin
-      release_pending_q <= release_pending_q - 3'(release_pending_q != 3'd0) + release_count;
+      release_pending_q <= release_pending_q - 2'(release_pending_q != 2'd0) + release_count;
     end
   end
 
-  assign row_free = release_pending_q != 3'd0;
+  assign row_free = release_pending_q != 2'd0;
 
   // Tiles received and not yet left
   logic [1:0] in_flight_q;
