@@ -44,6 +44,6 @@ module input_fifo #(
   assign head      = (count_q == 4'd0) ? push_data : entries_q[read_pointer_q];
 
   // The input has no ready, so a full FIFO would lose a beat
-  assert property (@(posedge clk) disable iff (!reset_n) !(push && (count_q == 4'd8)));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(push && (count_q == 4'd8)));
 
 endmodule

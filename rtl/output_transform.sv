@@ -229,6 +229,6 @@ module output_transform (
   assign out_channels   = tile_pixel_q[leave_index_q];
 
   // The next tile's bytes must not arrive before the last pixel has left
-  assert property (@(posedge clk) disable iff (!reset_n) !(byte_valid && leaving_q));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(byte_valid && leaving_q));
 
 endmodule

@@ -409,7 +409,7 @@ module strip_sequencer (
   assign idle = in_flight_q == 2'd0;
 
   // The top issues only a transformed tile, and of the layer we expect
-  assert property (@(posedge clk) disable iff (!reset_n) !bc_start || half_full_q[issue_half_q]);
-  assert property (@(posedge clk) disable iff (!reset_n) !bc_start || (bc_layer == tag_layer_q[issue_half_q]));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !bc_start || half_full_q[issue_half_q]);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !bc_start || (bc_layer == tag_layer_q[issue_half_q]));
 
 endmodule

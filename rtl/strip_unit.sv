@@ -336,6 +336,6 @@ module strip_unit #(
                       || (($signed({2'b0, schedule_step}) == write_step - 14'sd1)
                           && (schedule_layer > write_layer + 2'd1));
 
-  assert property (@(posedge gated_clk) disable iff (!reset_n) !lb_write_grant || reader_passed);
+  assert property (@(posedge gated_clk) disable iff (reset_n !== 1'b1) !lb_write_grant || reader_passed);
 
 endmodule
