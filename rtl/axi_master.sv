@@ -8,6 +8,7 @@ module axi_master (
   input  logic         clk,
   input  logic         data_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // AXI4 read
   output logic [39:0]  m_axi_araddr,
@@ -98,18 +99,12 @@ module axi_master (
     end
   end
 
+  // data registers load every cycle, so that rvalid does not fan out to them
   always_ff @(posedge clk) begin
-    if (m_axi_rvalid) begin
-      r_data <= m_axi_rdata;
-      r_resp <= m_axi_rresp;
-      r_last <= m_axi_rlast;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (m_axi_bvalid) begin
-      b_resp <= m_axi_bresp;
-    end
+    r_data <= m_axi_rdata;
+    r_resp <= m_axi_rresp;
+    r_last <= m_axi_rlast;
+    b_resp <= m_axi_bresp;
   end
 
   // AR channel
@@ -236,6 +231,7 @@ module axi_master (
   logic [5:0]  load_burst;
   logic [1:0]  param_index;
   logic [35:0] weight_word;
+  logic [31:0] load_page;
   logic [31:0] param_block;
   logic        weight_push;
 
@@ -265,7 +261,12 @@ module axi_master (
     end
   end
 
-  // the weight block's parameters sit 12 KB above its base
+  // the weight block's parameters sit 12 KB above its base; the sum is ready
+  // long before the first parameter burst
+  always_ff @(posedge clk) begin
+    param_block <= load_page + 32'd48;
+  end
+
   always_ff @(posedge clk) begin
     if (load_start) begin
       load_slot <= load_bank;
@@ -273,7 +274,7 @@ module axi_master (
       load_burst <= '0;
       param_index <= '0;
       weight_word <= {load_address, 4'd0};
-      param_block <= load_address + 32'd48;
+      load_page <= load_address;
     end else if (weight_push) begin
       if (!load_params) begin
         load_burst <= load_burst + 6'd1;
@@ -290,14 +291,17 @@ module axi_master (
   end
 
   // input row fetch: split at 4 KB boundaries
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     A_IDLE,
+    A_ADD,
     A_SPLIT,
     A_FIRST,
     A_SECOND
   } read_state_t;
 
   read_state_t read_state;
+  logic [35:0] row_base;
+  logic [11:0] row_offset;
   logic [35:0] row_word;
   logic [6:0]  row_length;
   logic [1:0]  row_target;
@@ -347,9 +351,10 @@ module axi_master (
       case (read_state)
         A_IDLE: begin
           if (row_valid) begin
-            read_state <= A_SPLIT;
+            read_state <= A_ADD;
           end
         end
+        A_ADD: read_state <= A_SPLIT;
         A_SPLIT: read_state <= A_FIRST;
         A_FIRST: begin
           if (row_push) begin
@@ -368,10 +373,14 @@ module axi_master (
 
   always_ff @(posedge clk) begin
     if (read_state == A_IDLE && row_valid) begin
-      row_word <= row_address + {24'd0, row_first};
+      row_base <= row_address;
+      row_offset <= row_first;
       row_length <= row_beats;
       row_target <= row_partition;
       row_group <= row_slot;
+    end
+    if (read_state == A_ADD) begin
+      row_word <= row_base + {24'd0, row_offset};
     end
     if (read_state == A_SPLIT) begin
       second_word <= {row_word[35:8] + 28'd1, 8'd0};
@@ -394,8 +403,8 @@ module axi_master (
   for (genvar p = 0; p < 4; p++) begin : gen_fifo
     output_fifo u_fifo (
       .clk         (clk),
-      .data_clk    (data_clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .write_valid (tile_beat_valid[p]),
       .write_data  (tile_beat_data[p]),
       .read        (fifo_pop[p]),
@@ -472,12 +481,14 @@ module axi_master (
   logic         second_row;
   logic [1:0]   drop_count;
   logic [35:0]  band_word;
+  logic [12:0]  walk_width;
+  logic [35:0]  next_row_word;
   logic [3:0]   write_outstanding;
   logic         walk_flush;
   logic         pop;
 
   assign walk_column = {walk_round, walk_part, walk_tile, 1'b0};
-  assign walk_in_frame = {1'b0, walk_column} < write_width;
+  assign walk_in_frame = {1'b0, walk_column} < walk_width;
 
   assign aw_push = write_state == W_AW && aw_ready && write_outstanding != 4'd8;
   assign w_push = (write_state == W_BEAT0 || write_state == W_BEAT1) && w_ready;
@@ -490,6 +501,12 @@ module axi_master (
 
   assign write_error = b_valid && b_resp != 2'b00;
   assign write_idle = write_state == W_IDLE;
+
+  always_ff @(posedge clk) begin
+    if (write_state == W_AW) begin
+      next_row_word <= aw_word + {23'd0, walk_width};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -511,6 +528,7 @@ module axi_master (
       second_row <= 1'b0;
       drop_count <= '0;
       band_word <= '0;
+      walk_width <= '0;
       aw_word <= '0;
     end else begin
       case (write_state)
@@ -518,6 +536,7 @@ module axi_master (
           if (write_start) begin
             walk_round <= '0;
             walk_rounds_left <= 5'((write_width + 13'd255) >> 8) - 5'd1;
+            walk_width <= write_width;
             walk_bands_left <= write_bands - 12'd1;
             walk_tile <= '0;
             walk_part <= '0;
@@ -542,7 +561,7 @@ module axi_master (
 
         W_ADDRESS: begin
           if (second_row) begin
-            aw_word <= aw_word + {23'd0, write_width};
+            aw_word <= next_row_word;
           end else begin
             aw_word <= band_word + {24'd0, walk_column};
           end
@@ -583,7 +602,7 @@ module axi_master (
             if (walk_tile == 5'd31) begin
               if (walk_bands_left != 12'd0) begin
                 walk_bands_left <= walk_bands_left - 12'd1;
-                band_word <= band_word + {22'd0, write_width, 1'b0};
+                band_word <= band_word + {22'd0, walk_width, 1'b0};
               end else if (walk_rounds_left != 5'd0) begin
                 walk_rounds_left <= walk_rounds_left - 5'd1;
                 walk_round <= walk_round + 4'd1;

@@ -304,6 +304,7 @@ module conv_engine (
     .clk                  (clk),
     .data_clk             (dma_clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .m_axi_araddr         (m_axi_araddr),
     .m_axi_arlen          (m_axi_arlen),
     .m_axi_arvalid        (m_axi_arvalid),

@@ -279,6 +279,18 @@ module group_sequencer (
 
   assign band_last_tile = 6'd31 + {4'd0, run_layers} - {4'd0, pending_layer};
 
+  // compares of the pending tile, registered; they settle long before the
+  // next issue because issues are at least 20 cycles apart
+  logic pending_band_end;
+  logic pending_last_step;
+  logic pending_penultimate_step;
+
+  always_ff @(posedge clk) begin
+    pending_band_end <= pending_tile == band_last_tile;
+    pending_last_step <= pending_steps_left == 12'd0;
+    pending_penultimate_step <= pending_steps_left == 12'd1;
+  end
+
   // a band-step runs layers 1 to n; layer n has no band in step 0 and, with
   // three layers, layer 1 has none in the last step
   always_comb begin
@@ -287,14 +299,14 @@ module group_sequencer (
     next_steps_left = pending_steps_left;
     next_first_step = pending_first_step;
     next_round_end = 1'b0;
-    if (pending_tile != band_last_tile) begin
+    if (!pending_band_end) begin
       next_tile = pending_tile + 6'd1;
     end else if (pending_layer != run_layers && !(pending_layer + 2'd1 == run_layers && pending_first_step)) begin
       next_layer = pending_layer + 2'd1;
-    end else if (pending_steps_left != 12'd0) begin
+    end else if (!pending_last_step) begin
       next_steps_left = pending_steps_left - 12'd1;
       next_first_step = 1'b0;
-      next_layer = (run_layers == 2'd3 && pending_steps_left == 12'd1) ? 2'd2 : 2'd1;
+      next_layer = (run_layers == 2'd3 && pending_penultimate_step) ? 2'd2 : 2'd1;
     end else begin
       next_round_end = 1'b1;
     end
@@ -510,6 +522,7 @@ module group_sequencer (
   logic        first_round;
   logic [12:0] rows_left;
   logic [35:0] row_base;
+  logic [12:0] row_step;
   logic [1:0]  part;
   logic [3:0]  credit [4];
   logic [3:0]  consume;
@@ -593,6 +606,7 @@ module group_sequencer (
       first_round <= 1'b0;
       rows_left <= '0;
       row_base <= '0;
+      row_step <= '0;
       part <= '0;
       cfg_load <= 1'b0;
       cfg_first <= 1'b0;
@@ -623,6 +637,7 @@ module group_sequencer (
             first_round <= 1'b0;
             rows_left <= run_height;
             row_base <= run_in_address;
+            row_step <= run_width;
             part <= '0;
             input_state <= I_ROW;
           end
@@ -636,7 +651,7 @@ module group_sequencer (
             input_state <= I_ROW;
             if (part == 2'd3) begin
               rows_left <= rows_left - 13'd1;
-              row_base <= row_base + {23'd0, run_width};
+              row_base <= row_base + {23'd0, row_step};
               if (rows_left == 13'd1) begin
                 input_state <= I_DRAIN;
               end

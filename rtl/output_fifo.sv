@@ -1,8 +1,8 @@
 // Eight-beat FIFO for one partition's output pixels
 module output_fifo (
   input  logic         clk,
-  input  logic         data_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         write_valid,
   input  logic [127:0] write_data,
   input  logic         read,
@@ -14,11 +14,23 @@ module output_fifo (
   logic [2:0]   write_pointer;
   logic [2:0]   read_pointer;
 
-  // storage
-  always_ff @(posedge data_clk) begin
-    if (write_valid) begin
-      entries[write_pointer] <= write_data;
+  // storage; each entry has its own clock gate in place of 128 enable muxes
+  for (genvar i = 0; i < 8; i++) begin : gen_entry
+    logic         entry_clk;
+    logic [127:0] entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_valid && write_pointer == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= write_data;
     end
+
+    assign entries[i] = entry;
   end
 
   assign read_data = entries[read_pointer];

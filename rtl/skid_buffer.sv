@@ -45,8 +45,9 @@ module skid_buffer #(
     end
   end
 
+  // loaded on every accepted beat, so that the port's ready does not reach it
   always_ff @(posedge clk) begin
-    if (!out_free && accept) begin
+    if (accept) begin
       skid_data <= in_data;
     end
   end
