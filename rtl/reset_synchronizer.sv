@@ -9,6 +9,7 @@ module reset_synchronizer (
 
   logic stage1;
   logic stage2;
+  logic functional_mode;
 
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin
@@ -20,6 +21,16 @@ module reset_synchronizer (
     end
   end
 
-  assign sync_rst_n = test_mode ? async_rst_n : stage2;
+  assign functional_mode = ~test_mode;
+
+  // The bypass is one kit cell: a mux built by synthesis kept a consensus
+  // term from async_rst_n that case analysis on test_mode cannot block.
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (async_rst_n),
+    .B1 (functional_mode),
+    .B2 (stage2),
+    .Y  (sync_rst_n)
+  );
 
 endmodule
