@@ -1,0 +1,26 @@
+# Abstract and timing view of the placed partition, for the top
+
+# The view is written from the SDC without its driving cell, which would
+# otherwise be counted into every arc of the clock port.
+set session_corner [expr {[info exists ::env(CORNER)] && $::env(CORNER) ne "" ? $::env(CORNER) : "slow"}]
+set plain_sdc $::env(BUILD_DIR)/abstract_$session_corner.sdc
+set source [open $::env(SDC)]
+set target [open $plain_sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match *set_driving_cell* $line]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+set ::env(SDC) $plain_sdc
+
+source flow/load.tcl
+
+# Each corner's view is written in a session of its own, because with two
+# corners loaded the fast view takes the slow clock-to-output.
+estimate_parasitics -placement
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT_DB)
+}
+write_timing_model -library_name ${level}_$corner [file rootname $::env(OUT_DB)]_$corner.lib

@@ -1,0 +1,89 @@
+# conv_engine settings, by stage of the flow
+
+# Libraries
+set macro_masters {fakeram_256x128}
+set block_views {strip_unit}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+
+# Floorplan
+set core_margin 2.16
+set partition_master strip_unit
+set partition_channel 10.0
+set partition_halo 1.08
+set partition_places {u_strip0 {west north MY} u_strip1 {east north R0}
+                      u_strip2 {west south MY} u_strip3 {east south R0}}
+set partner_strip_width 18.0
+set partner_bin_height 6.48
+set weight_master fakeram_256x128
+set weight_channel 10.0
+set weight_band 16.2
+set macro_halo 1.08
+set tap_distance 25
+set pin_layers {M5 M7}
+set pin_order {
+  s_apb_* irq pclk presetn m_axi_ar* m_axi_r*
+  clk
+  rst_n m_axi_aw* m_axi_w* m_axi_b*
+}
+set centre_pin clk
+set south_pin_order {test_mode scan_in* scan_en scan_out*}
+set south_centre_pin scan_en
+set pin_edge_margin 2.0
+set spare_cells {}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.544
+set m7_spacing 0.096
+set m7_pitch 10.8
+set m7_offset 2.0
+set m8_width 1.6
+set m8_spacing 1.0
+set m8_pitch 10.0
+set m8_offset 4.0
+set m9_width 1.6
+set m9_spacing 1.0
+set m9_pitch 10.0
+set m9_offset 4.0
+set macro_grid_halo 0.54
+set macro_strap_offset 1.0
+set macro_strap_pitch 2.16
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set supply_pin_layer M9
+
+# Scan
+set scan_exclude {*u_core_reset.* *u_apb_reset.*}
+set scan_chains {clk {16 17 18 19} pclk {20}}
+set sync_first_stage_pattern *stage1*
+set sync_stage_map {stage1 stage2}
+set scan_band_height 5.4
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.55
+set place_repair_timing 1
+set place_route_estimate 1
+set picture_width 1700
+
+# IR estimate
+set ir_supply 0.7
+set ir_activity 0.2
+set ir_clock_gate_power 0.05
+set ir_macro_power {fakeram_256x128 5.0 strip_unit 48.0}
+set ir_source_kind bumps
+set ir_source_pitch 40.0
+set ir_source_offset 20.0
+set ir_pad 16.0
