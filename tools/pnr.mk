@@ -1,0 +1,89 @@
+# Floorplan, power grid, scan and placement with laypnr; pictures with openroad
+
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+PNR_THREADS ?= 8
+PNR_BUILD ?= build
+PNR_PICTURE_WIDTH ?= 640
+PNR_LEVELS := strip_unit conv_engine
+
+PNR_COMMON := flow/load.tcl flow/common.tcl
+
+# One laypnr session per stage: $(1) level, $(2) script, $(3) input database
+# or empty for the netlist, $(4) output database, $(5) corner if not slow
+define pnr_stage
+	@mkdir -p $(PNR_BUILD)/$(1)
+	env LEVEL=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) THREADS=$(PNR_THREADS) CORNER=$(5) \
+	  NETLIST=$(PNR_NETLIST_$(1)) SDC=$(PNR_SDC_$(1)) IN_DB=$(3) OUT_DB=$(4) \
+	  $(LAYPNR) -exit $(2) > $(basename $(4))$(if $(5),_$(5)).log 2>&1 \
+	  || { tail -n 30 $(basename $(4))$(if $(5),_$(5)).log; exit 1; }
+endef
+
+define pnr_level
+PNR_NETLIST_$(1) ?= build/$(1)/synth.v
+PNR_SDC_$(1) ?= constraints/$(1).func.sdc
+PNR_SETTINGS_$(1) := $(PNR_COMMON) flow/settings/$(1).tcl $$(PNR_SDC_$(1))
+
+$(PNR_BUILD)/$(1)/2_floorplan.odb: $$(PNR_NETLIST_$(1)) flow/$(1)/floorplan.tcl $$(PNR_SETTINGS_$(1)) $$(PNR_BLOCKS_$(1))
+	$$(call pnr_stage,$(1),flow/$(1)/floorplan.tcl,,$$@)
+
+$(PNR_BUILD)/$(1)/3_pdn.odb: $(PNR_BUILD)/$(1)/2_floorplan.odb flow/$(1)/pdn.tcl $$(PNR_SETTINGS_$(1))
+	$$(call pnr_stage,$(1),flow/$(1)/pdn.tcl,$$<,$$@)
+
+$(PNR_BUILD)/$(1)/3_scan.odb $(PNR_BUILD)/$(1)/3_scan.def &: $(PNR_BUILD)/$(1)/3_pdn.odb flow/scan_replace.tcl $$(PNR_SETTINGS_$(1))
+	$$(call pnr_stage,$(1),flow/scan_replace.tcl,$$<,$(PNR_BUILD)/$(1)/3_scan.odb)
+
+$(PNR_BUILD)/$(1)/4_gpl.odb: $(PNR_BUILD)/$(1)/3_scan.odb flow/global_place.tcl $$(PNR_SETTINGS_$(1))
+	$$(call pnr_stage,$(1),flow/global_place.tcl,$$<,$$@)
+
+$(PNR_BUILD)/$(1)/4_stitched.odb $(PNR_BUILD)/$(1)/place.v &: $(PNR_BUILD)/$(1)/4_gpl.odb flow/scan_stitch.tcl $$(PNR_SETTINGS_$(1))
+	$$(call pnr_stage,$(1),flow/scan_stitch.tcl,$$<,$(PNR_BUILD)/$(1)/4_stitched.odb)
+
+$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_BUILD)/$(1)/5_dpl.def &: $(PNR_BUILD)/$(1)/4_stitched.odb flow/detail_place.tcl $$(PNR_SETTINGS_$(1))
+	$$(call pnr_stage,$(1),flow/detail_place.tcl,$$<,$(PNR_BUILD)/$(1)/5_dpl.odb)
+	@sed -n '/^floorplan:/p; /^worst slack/p; /^tns/p; /GRT-9041/p' $(PNR_BUILD)/$(1)/5_dpl.rpt
+
+# The viewer draws standard cells only at about 4 pixels a micron, so the
+# picture is drawn large and then scaled down for the README.
+$(PNR_BUILD)/$(1)/$(1).png: $(PNR_BUILD)/$(1)/5_dpl.def flow/picture.tcl flow/settings/$(1).tcl
+	env QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) DEF=$$< \
+	  PNG=$(PNR_BUILD)/$(1)/$(1)_full.png \
+	  $(OPENROAD) -exit flow/picture.tcl > $(PNR_BUILD)/$(1)/picture.log 2>&1 \
+	  || { tail -n 20 $(PNR_BUILD)/$(1)/picture.log; exit 1; }
+	convert $(PNR_BUILD)/$(1)/$(1)_full.png -resize $(PNR_PICTURE_WIDTH)x -colors 64 $$@
+
+$(PNR_BUILD)/$(1)/ir_estimate.log: $(PNR_BUILD)/$(1)/5_dpl.odb flow/ir_estimate.tcl $$(PNR_SETTINGS_$(1))
+	$$(call pnr_stage,$(1),flow/ir_estimate.tcl,$$<,$(PNR_BUILD)/$(1)/ir_estimate.odb)
+	@grep -E '^(ir:|Total power|Worstcase|Average IR|Percentage)' $$@
+
+floorplan-$(1): $(PNR_BUILD)/$(1)/2_floorplan.odb
+place-$(1): $(PNR_BUILD)/$(1)/place.v
+pnr-$(1): $(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_BUILD)/$(1)/$(1).png
+ir-estimate-$(1): $(PNR_BUILD)/$(1)/ir_estimate.log
+
+# Floorplan and scan targets on the placed level
+floorplan-check-$(1): $(PNR_BUILD)/$(1)/5_dpl.def
+	$(OPENROAD) -python -exit scripts/floorplan_check.py $(1) $(PNR_BUILD)/$(1)/5_dpl.def
+
+.PHONY: floorplan-$(1) place-$(1) pnr-$(1) ir-estimate-$(1) floorplan-check-$(1)
+endef
+
+# The top reads the partition as a block: its abstract, and a timing view
+# written in a session of its own from the SDC without set_driving_cell.
+PNR_BLOCKS_conv_engine := $(PNR_BUILD)/strip_unit/strip_unit.lef $(PNR_BUILD)/strip_unit/strip_unit_slow.lib
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
+
+
+$(PNR_BUILD)/strip_unit/strip_unit.lef $(PNR_BUILD)/strip_unit/strip_unit_slow.lib &: $(PNR_BUILD)/strip_unit/5_dpl.odb flow/abstract.tcl $(PNR_SETTINGS_strip_unit)
+	$(call pnr_stage,strip_unit,flow/abstract.tcl,$<,$(PNR_BUILD)/strip_unit/strip_unit.lef)
+
+$(PNR_BUILD)/strip_unit/strip_unit_%.lib: $(PNR_BUILD)/strip_unit/5_dpl.odb flow/abstract.tcl $(PNR_SETTINGS_strip_unit)
+	$(call pnr_stage,strip_unit,flow/abstract.tcl,$<,$(PNR_BUILD)/strip_unit/strip_unit.lef,$*)
+
+abstract-strip_unit: $(PNR_BUILD)/strip_unit/strip_unit.lef
+abstract-strip_unit: $(PNR_BUILD)/strip_unit/strip_unit_typical.lib $(PNR_BUILD)/strip_unit/strip_unit_fast.lib
+
+pnr: $(PNR_LEVELS:%=pnr-%)
+
+.PHONY: pnr abstract-strip_unit
