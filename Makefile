@@ -1,0 +1,68 @@
+# Winograd convolution engine: synthesis, layout, equivalence and sign-off
+
+LEVELS := strip_unit conv_engine
+RTL_SOURCES := $(wildcard rtl/*.sv designs/*.json)
+
+# RTL files of a level, in the order of its design description; the top's
+# list serves a level that has none of its own yet
+design_file = $(firstword $(wildcard designs/$(1).json) designs/conv_engine.json)
+rtl_files = $(shell echo 'package require json; puts [dict get [json::json2dict [read [open $(call design_file,$(1))]]] files]' | tclsh)
+
+# Last netlist of the partition's flow in CI, after global placement
+PLACED_NETLIST ?= build/strip_unit/place.v
+
+include $(sort $(wildcard tools/*.mk))
+
+.DEFAULT_GOAL := synth
+
+# Synthesis and equivalence
+synth: $(LEVELS:%=build/%/synth.v)
+
+$(LEVELS:%=synth-%): synth-%: build/%/synth.v
+
+equiv: $(LEVELS:%=equiv-%)
+
+# Sign-off configurations
+validate:
+	signoff validate signoff/strip_unit.limits.toml
+	signoff validate signoff/conv_engine.limits.toml
+	signoff validate signoff/strip_unit.toml
+	signoff validate signoff/conv_engine.toml
+	signoff lock
+
+# Bench and design description, as CI runs them on every landing
+$(LEVELS:%=bench-%): bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff_bench_$*
+
+# Constraints of a level against its limits, before routing: on the
+# synthesized netlist, and for the partition also on its placed design with
+# taps
+$(LEVELS:%=early-%): early-%: build/%/synth.v
+	signoff run signoff/$*.toml --early build/$*/synth.v --out build/signoff_early_$*
+
+early-place-strip_unit: build/strip_unit/5_dpl.def
+	signoff run signoff/strip_unit.toml --early $< --out build/signoff_early_place_strip_unit
+
+# Everything that CI runs: the bench at both levels, the partition through
+# placement with its equivalence, floorplan and early checks, and the top's
+# early check on its netlist
+ci: bench-strip_unit bench-conv_engine
+	$(MAKE) place-strip_unit
+	$(MAKE) equiv-place-strip_unit
+	$(MAKE) floorplan-check-strip_unit
+	$(MAKE) early-place-strip_unit
+	$(MAKE) early-conv_engine
+
+# Whole sign-off of both levels from their layouts, partition first. A
+# failing partition does not stop the top's run, whose report is wanted too.
+signoff:
+	$(MAKE) -k signoff-strip_unit signoff-conv_engine
+
+$(LEVELS:%=signoff-%): signoff-%: build/%/synth.v pnr-%
+	signoff run signoff/$*.toml --out build/signoff_$*
+
+clean:
+	rm -rf $(LEVELS:%=build/%) build/signoff_*
+
+.PHONY: synth equiv validate ci signoff clean early-place-strip_unit
+.PHONY: $(LEVELS:%=synth-%) $(LEVELS:%=bench-%) $(LEVELS:%=early-%) $(LEVELS:%=signoff-%)
