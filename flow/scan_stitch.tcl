@@ -233,7 +233,7 @@ while {[llength $sinks] > $scan_enable_fanout} {
   for {set start 0} {$start < [llength $ordered]} {incr start $scan_enable_fanout} {
     set group [lrange $ordered $start [expr {$start + $scan_enable_fanout - 1}]]
     set name scan_enable_${level}_[llength $next]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm Y] connect $net
     set x_sum 0
