@@ -68,6 +68,7 @@ module axi_protocol_checker (
   int write_data_done = 0;
   int responses_seen = 0;
   int addresses_seen = 0;
+  int most_writes_open = 0;
 
   function automatic void violation(string rule);
     errors++;
@@ -189,6 +190,8 @@ module axi_protocol_checker (
         writes_open++;
         if (writes_open > WRITES_OUTSTANDING)
           violation($sformatf("%0d write bursts outstanding", writes_open));
+        if (writes_open > most_writes_open)
+          most_writes_open = writes_open;
         if (data_lengths.size() > 0) begin
           if (data_lengths[0] != int'(awlen) + 1)
             violation($sformatf("W burst of %0d beats for AW of %0d", data_lengths[0], int'(awlen) + 1));

@@ -47,6 +47,8 @@ module axi_slave_memory
   int write_error_every = 0;
   int freeze_read_burst = -1;
   bit freeze_write = 0;
+  int wready_hold = 0;
+  int response_hold = 0;
   logic [31:0] random_state = 32'h1;
 
   // state seen by the scenario
@@ -59,6 +61,7 @@ module axi_slave_memory
   int read_errors = 0;
   int write_errors = 0;
   int range_errors = 0;
+  int held_write_cycles = 0;
 
   axi_burst_t read_queue [$];
   axi_burst_t write_queue [$];
@@ -159,6 +162,8 @@ module axi_slave_memory
       beats_in_write_burst = 0;
       read_frozen = 0;
       write_frozen = 0;
+      wready_hold = 0;
+      response_hold = 0;
       awready_q <= 1'b0;
       wready_q <= 1'b0;
       arready_q <= 1'b0;
@@ -218,7 +223,14 @@ module axi_slave_memory
       arready_q <= !draw(stall_percent);
       awready_q <= !draw(stall_percent);
       write_frozen = freeze_write && beats_in_write_burst > 0;
-      wready_q <= !draw(stall_percent) && !write_frozen;
+      if (wready_hold > 0) begin
+        if (wvalid && !wready_q)
+          held_write_cycles++;
+        wready_hold--;
+        wready_q <= 1'b0;
+      end else begin
+        wready_q <= !draw(stall_percent) && !write_frozen;
+      end
 
       // next R beat
       if (rvalid_q && !rready) begin
@@ -244,11 +256,13 @@ module axi_slave_memory
       end
 
       // next B response
+      if (response_hold > 0)
+        response_hold--;
       if (bvalid_q && !bready) begin
         bvalid_q <= 1'b1;
       end else begin
         bvalid_q <= 1'b0;
-        if (response_queue.size() > 0) begin
+        if (response_queue.size() > 0 && response_hold == 0) begin
           if (response_queue[0].due <= cycle && !draw(gap_percent)) begin
             response = 2'b00;
             responses_made++;

@@ -801,6 +801,134 @@ module conv_engine_tb;
     end
     if (!measured)
       failure("case layers12 has no one-layer group");
+
+    // Three rounds wide: each round starts its input ring where the last
+    // left it (H mod 12), and the rotation makes each partition's rows
+    // differ between rounds. The second round's rows are all in while the
+    // first still computes, so the third round's cfg_load must wait for the
+    // second round's tag. Then 14 rows high, for an input ring of 12 rows
+    // that wraps within a round.
+    for (int g = 0; g < 2; g++) begin
+      if (groups[g].layers == 1) begin
+        if (groups[g].height % 12 == 0)
+          failure("the three-round frame needs a height that is not a multiple of 12");
+        run_built_frame(g, 3, groups[g].height, 40'h3_0010, 40'h4_8040, "three-round frame");
+        run_built_frame(g, 1, 14, 40'h7_0010, 40'h9_8040, "tall frame");
+      end
+    end
+  endtask
+
+  // Column and row of a one-round group's frame that a pixel of a frame
+  // built from it copies, or -1 outside. Copy n across is rotated by n
+  // strips, and copies down are stacked as they are.
+  function automatic int built_column(int x, int g, int across);
+    if (x < 0 || x >= across * groups[g].width)
+      return -1;
+    return (x % groups[g].width + 64 * (x / groups[g].width)) % groups[g].width;
+  endfunction
+
+  function automatic int built_row(int y, int g, int height);
+    if (y < 0 || y >= height)
+      return -1;
+    return y % groups[g].height;
+  endfunction
+
+  // whether a neighbour copies the neighbouring source pixel, outside for outside
+  function automatic bit same_neighbour(int built, int source, int step, int size);
+    return built == ((source + step >= 0 && source + step < size) ? source + step : -1);
+  endfunction
+
+  // A one-layer group whose frame is built from a one-round group's frame.
+  // Wherever a pixel's 3x3 window copies the same source pixels as in that
+  // group, zeros outside the frame included, its output must equal that
+  // group's output, and every other pixel must be written.
+  task automatic run_built_frame(int g, int across, int height, logic [39:0] input_address,
+                                 logic [39:0] output_address, string label);
+    int b;
+    int width;
+    int source_in;
+    int source_out;
+    int built_in;
+    int built_out;
+    int column;
+    int row;
+    int mismatches;
+    int compared;
+    bit same_columns;
+    bit same_window;
+    logic [127:0] got;
+    logic [127:0] want;
+
+    if (groups[g].layers != 1 || rounds_of(g) != 1 || group_count >= MAX_GROUPS)
+      abort_run($sformatf("the %s needs a one-layer group of one round", label));
+    b = group_count;
+    width = across * groups[g].width;
+    groups[b] = groups[g];
+    groups[b].words[0] = input_address[31:0];
+    groups[b].words[1] = 32'(input_address[39:32]);
+    groups[b].words[2] = output_address[31:0];
+    groups[b].words[3] = 32'(output_address[39:32]);
+    groups[b].words[6] = 32'(width);
+    groups[b].words[7] = 32'(height);
+    groups[b].input_address = input_address;
+    groups[b].output_address = output_address;
+    groups[b].width = width;
+    groups[b].height = height;
+    group_count++;
+
+    source_in = int'(groups[g].input_address >> 4);
+    source_out = int'(groups[g].output_address >> 4);
+    built_in = int'(input_address >> 4);
+    built_out = int'(output_address >> 4);
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < width; x++)
+        u_memory.mem[built_in + width * y + x]
+          = u_memory.mem[source_in + groups[g].width * built_row(y, g, height) + built_column(x, g, across)];
+    poison_group(b);
+    run_groups(b, b, 1'b1);
+
+    mismatches = 0;
+    compared = 0;
+    for (int x = 0; x < width; x++) begin
+      column = built_column(x, g, across);
+      same_columns = same_neighbour(built_column(x - 1, g, across), column, -1, groups[g].width)
+                  && same_neighbour(built_column(x + 1, g, across), column, 1, groups[g].width);
+      for (int y = 0; y < height; y++) begin
+        row = built_row(y, g, height);
+        same_window = same_columns
+                   && same_neighbour(built_row(y - 1, g, height), row, -1, groups[g].height)
+                   && same_neighbour(built_row(y + 1, g, height), row, 1, groups[g].height);
+        got = u_memory.mem[built_out + width * y + x];
+        want = expected[source_out + groups[g].width * row + column];
+        if (!same_window) begin
+          if (got[127:112] == 16'hDEAD) begin
+            mismatches++;
+            failure($sformatf("%s: pixel (row %0d, column %0d) not written", label, y, x));
+          end
+        end else begin
+          compared++;
+          if (got !== want) begin
+            mismatches++;
+            if (mismatches <= REPORT_LIMIT)
+              failure($sformatf("%s: pixel (row %0d, column %0d): expected %032h, got %032h",
+                                label, y, x, want, got));
+          end
+        end
+      end
+    end
+    if (mismatches > 0)
+      failure($sformatf("%s: %0d pixels differ", label, mismatches));
+    else
+      $display("%s, %0d x %0d from group %0d: %0d pixels compared, all match", label, width, height, g, compared);
+    check_tile_cycles(b, "");
+
+    // nothing may land outside the built frame
+    for (int word = built_in; word < built_in + width * height; word++)
+      u_memory.mem[word] = '0;
+    for (int word = built_out; word < built_out + width * height; word++)
+      u_memory.mem[word] = '0;
+    group_count--;
+    compare_memory({"after the ", label});
   endtask
 
   task automatic run_cases(string list);
@@ -967,6 +1095,94 @@ module conv_engine_tb;
       end
     end
     compare_memory("after every group");
+
+    stall_writes(0);
+  endtask
+
+  // WREADY held low for 600 cycles from the first beat of a last-layer tile.
+  // No pixel may be lost, and tiles must keep issuing until the output FIFOs
+  // are full. The tile behind the blocked one is already issued and has room
+  // reserved, so it runs on, and the schedule waits only from its end: the
+  // stall less one tile, plus output latency and drain, well under half a
+  // tile. A FIFO that stopped the issue at once would lose the whole stall.
+  task automatic stall_writes(int g);
+    localparam int STALL_CYCLES = 600;
+    localparam int STALL_TILE = 8;
+    localparam int EARLY_TILE = 4;
+    localparam int LATE_TILE = 24;
+    localparam int RESPONSE_HOLD_CYCLES = 1200;
+    int beats_per_tile;
+    int beats_before;
+    int beats_at_stall;
+    longint deadline;
+    longint stall_end;
+    longint early;
+    longint late;
+    longint lost;
+    logic [39:0] row_start;
+
+    if (groups[g].layers != 1 || groups[g].height < 4 || rounds_of(g) != 1)
+      abort_run("the WREADY stall needs a one-layer group of one round");
+    u_memory.read_error_every = 0;
+    u_memory.write_error_every = 0;
+    u_apb.write_register(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+    poison_group(g);
+    write_log.delete();
+    log_writes = 1'b1;
+    beats_per_tile = 4 * ((groups[g].width + 63) / 64);
+    beats_before = u_memory.write_beats;
+    u_memory.held_write_cycles = 0;
+    program_group(g);
+    start_group();
+
+    deadline = cycle + group_budget(g);
+    while (!(m_axi_wvalid && u_memory.write_beats - beats_before >= STALL_TILE * beats_per_tile) && cycle < deadline)
+      @(posedge clk);
+    u_memory.wready_hold = STALL_CYCLES;
+    beats_at_stall = u_memory.write_beats;
+    $display("WREADY held low for %0d cycles from cycle %0d, after %0d W beats",
+             STALL_CYCLES, cycle, beats_at_stall - beats_before);
+    wait_cycles(STALL_CYCLES);
+    stall_end = cycle;
+
+    // one beat may pass before the registered WREADY falls
+    if (u_memory.write_beats - beats_at_stall > 1)
+      failure($sformatf("%0d W beats went through a held WREADY", u_memory.write_beats - beats_at_stall));
+    if (u_memory.held_write_cycles < STALL_CYCLES - 4)
+      failure($sformatf("a W beat waited in only %0d of the %0d held cycles", u_memory.held_write_cycles, STALL_CYCLES));
+
+    // B responses held in the next band, so that the engine meets its
+    // limit of eight write bursts outstanding
+    while (!(m_axi_wvalid && u_memory.write_beats - beats_before >= (tiles_per_step(1) + STALL_TILE) * beats_per_tile)
+           && cycle < deadline)
+      @(posedge clk);
+    u_checker.most_writes_open = 0;
+    u_memory.response_hold = RESPONSE_HOLD_CYCLES;
+    wait_cycles(RESPONSE_HOLD_CYCLES);
+    $display("B responses held for %0d cycles: at most %0d write bursts outstanding",
+             RESPONSE_HOLD_CYCLES, u_checker.most_writes_open);
+    if (u_checker.most_writes_open != 8)
+      failure($sformatf("%0d write bursts outstanding while B was held, expected the limit of 8",
+                        u_checker.most_writes_open));
+    wait_groups_done(group_budget(g), 1'b1);
+    u_apb.check_register(REG_IRQ_STATUS, 32'h0);
+    u_apb.check_register(REG_ERROR, 32'h0);
+    compare_memory("after a WREADY stall");
+
+    // tile rate across the stall, from partition 0's first-row bursts
+    row_start = groups[g].output_address;
+    early = write_cycle(row_start + 40'(32 * EARLY_TILE), 0);
+    late = write_cycle(row_start + 40'(32 * LATE_TILE), 0);
+    if (early < 0 || late < 0 || early > stall_end - STALL_CYCLES) begin
+      failure("no AW for the tiles around the WREADY stall");
+    end else begin
+      lost = late - early - 256 * (LATE_TILE - EARLY_TILE);
+      $display("WREADY stall of %0d cycles: %0d W beats waited, %0d cycles lost to the tile schedule",
+               STALL_CYCLES, u_memory.held_write_cycles, lost);
+      if (lost > STALL_CYCLES - 128)
+        failure($sformatf("a %0d-cycle WREADY stall cost %0d cycles, so tiles stopped before the FIFOs were full",
+                          STALL_CYCLES, lost));
+    end
   endtask
 
   // each reset alone, in mid-traffic and after one and two groups
