@@ -1360,6 +1360,11 @@ module conv_engine_tb;
     $display("test %s: seed %0d, read latency %0d, stall %0d%%, gap %0d%%, clk %.3f ns",
              test_name, seed, read_latency, stall_percent, gap_percent, clk_period);
 
+    // Both resets fall after time 0, so that the asynchronous clears act on
+    // a netlist that powers up in a random state.
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #0.1;
     reset_all();
     if (test_name == "workload") begin
       run_workload();
