@@ -30,9 +30,10 @@ validate:
 	signoff validate signoff/conv_engine.toml
 	signoff lock
 
-# Bench and design description, as CI runs them on every landing
+# Bench, design description, coverage and mutants, as CI runs them on every
+# landing
 $(LEVELS:%=bench-%): bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff_bench_$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_$*
 
 # Constraints of a level against its limits, before routing: on the
 # synthesized netlist, and for the partition also on its placed design with
@@ -46,8 +47,8 @@ early-place-strip_unit: build/strip_unit/5_dpl.def
 # Everything that CI runs: the bench at both levels, the partition through
 # placement with its equivalence, floorplan and early checks, and the top's
 # early check on its netlist
-ci: bench-strip_unit bench-conv_engine
-	$(MAKE) place-strip_unit
+ci:
+	$(MAKE) -j 3 bench-strip_unit bench-conv_engine place-strip_unit
 	$(MAKE) equiv-place-strip_unit
 	$(MAKE) floorplan-check-strip_unit
 	$(MAKE) early-place-strip_unit

@@ -28,7 +28,7 @@ First review
      - Bands aligned as rows 2b-2/2b-1, 2b-1/2b and 2b/2b+1; two partial
        steps per round and no drain; the next round's rows fetched in the
        last step; layer-1 bands wholly outside the frame skipped.
-     - ``test=workload`` and ``test=o1`` (512 x 8 and 512 x 10, every
+     - ``test=workload`` and ``test=cases`` with ``edges:o1_h10`` (512 x 8 and 512 x 10, every
        pixel); the line-buffer slot assertion in the partition RTL
    * - O2
      - A one-layer band used all four input rows, so the next rows came
@@ -37,7 +37,7 @@ First review
      - medium
      - One- and two-layer groups give the input the idle slots (12 or 8
        rows).
-     - ``test=layers`` (200 cycles of read latency, queued group, at most
+     - ``test=layers12`` (200 cycles of read latency, queued group, at most
        256 cycles per tile asserted)
    * - O3
      - On a 4000-wide frame, layer 1 past the frame's edge was computed from
@@ -46,14 +46,14 @@ First review
      - high
      - A per-strip count of valid columns; zero outside the frame at every
        layer; writes clipped at the last column; even widths.
-     - ``test=edges`` (widths 100, 224 and 130, positive biases, whole
+     - ``test=cases`` with ``edges`` (widths 100, 224 and 130, positive biases, whole
        memory compared)
    * - O4
      - The input transform's range was stated as 510; -512 times -128 needs
        18 bits.
      - low
      - Range -512 to 508 and an 18-bit product register.
-     - ``test=quant`` (all -128 window, weight -128 at position 5)
+     - ``test=cases`` with ``quant`` (all -128 window, weight -128 at position 5)
    * - L1
      - Start and done toggles gave false events after a lone reset, and
        software could not queue a group while another ran.
@@ -130,14 +130,14 @@ Second review
      - high
      - ``cfg_cols`` counts the frame columns from the strip's first column to
        the right edge, saturated at 67; 0 for no strip.
-     - ``test=edges`` (width 130: strip 1 has 66 columns, strip 2 two)
+     - ``test=cases`` with ``edges`` (width 130: strip 1 has 66 columns, strip 2 two)
    * - S2
      - The next round's input rows arrive while the partition still computes
        with the old strip's settings, so one of the two uses the wrong ones.
      - high
      - Two copies of the settings: the input copy at ``cfg_load``, the
        compute copy at ``bc_round``.
-     - ``test=workload`` and ``test=o1`` (two rounds, 512 wide)
+     - ``test=workload`` and ``edges:o1_h10`` (two rounds, 512 wide)
    * - S3
      - A four-beat output FIFO either blocks back-to-back tiles or loses
        four pixels when WREADY is held low for 600 cycles.
