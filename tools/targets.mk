@@ -1,0 +1,30 @@
+# The project's own target checks that need the place-and-route tool's timer
+
+TARGETS_TIMER := $(LAYPNR) -exit
+
+# Placed netlists with placement-estimated parasitics, for flat timing and
+# idle power before routing
+build/targets/placed/%.v build/targets/placed/%.spef &: build/%/5_dpl.def scripts/placed_parasitics.tcl scripts/target_views.tcl
+	@mkdir -p build/targets/placed
+	env DEF=$< OUT_NETLIST=build/targets/placed/$*.v OUT_SPEF=build/targets/placed/$*.spef \
+	  $(if $(filter conv_engine,$*),BLOCK_LEFS=build/strip_unit/strip_unit.lef) \
+	  $(TARGETS_TIMER) scripts/placed_parasitics.tcl > build/targets/placed/$*.log 2>&1 \
+	  || { tail -n 20 build/targets/placed/$*.log; exit 1; }
+
+PLACED_TARGETS := --top-netlist build/targets/placed/conv_engine.v --partition-netlist build/targets/placed/strip_unit.v \
+  --top-spef build/targets/placed/conv_engine.spef --partition-spef build/targets/placed/strip_unit.spef
+
+flat-timing-placed: build/targets/placed/conv_engine.v build/targets/placed/strip_unit.v
+	python3 scripts/flat_timing.py --timer "$(TARGETS_TIMER)" --estimated $(PLACED_TARGETS) --out build/targets/flat_placed
+
+idle-power-placed: build/targets/placed/conv_engine.v build/targets/placed/strip_unit.v
+	python3 scripts/idle_power.py --timer "$(TARGETS_TIMER)" $(PLACED_TARGETS) --out build/targets/power_placed
+
+# From the final netlists and extracted parasitics of both levels' sign-off
+flat-timing:
+	python3 scripts/flat_timing.py --timer "$(TARGETS_TIMER)" --out build/targets/flat
+
+idle-power:
+	python3 scripts/idle_power.py --timer "$(TARGETS_TIMER)" --out build/targets/power
+
+.PHONY: flat-timing flat-timing-placed idle-power idle-power-placed
