@@ -54,10 +54,21 @@ ci:
 	$(MAKE) early-place-strip_unit
 	$(MAKE) early-conv_engine
 
-# Whole sign-off of both levels from their layouts, partition first. A
-# failing partition does not stop the top's run, whose report is wanted too.
+# Whole sign-off of both levels from their layouts, partition first, then
+# the project's own target checks. A failing partition does not stop the
+# top's run, whose report is wanted too.
 signoff:
-	$(MAKE) -k signoff-strip_unit signoff-conv_engine
+	$(MAKE) -k signoff-strip_unit signoff-conv_engine targets
+
+# Own target checks: SLVT share of each level, flat timing, idle power
+$(LEVELS:%=slvt-%): slvt-%:
+	python3 scripts/slvt_share.py build/$*/final.def
+
+$(LEVELS:%=slvt-placed-%): slvt-placed-%: build/%/5_dpl.def
+	python3 scripts/slvt_share.py $<
+
+targets:
+	$(MAKE) -k slvt-strip_unit slvt-conv_engine flat-timing idle-power
 
 $(LEVELS:%=signoff-%): signoff-%: build/%/synth.v pnr-%
 	signoff run signoff/$*.toml --out build/signoff_$*
@@ -65,5 +76,6 @@ $(LEVELS:%=signoff-%): signoff-%: build/%/synth.v pnr-%
 clean:
 	rm -rf $(LEVELS:%=build/%) build/signoff_*
 
-.PHONY: synth equiv validate ci signoff clean early-place-strip_unit
+.PHONY: synth equiv validate ci signoff targets clean early-place-strip_unit
+.PHONY: $(LEVELS:%=slvt-%) $(LEVELS:%=slvt-placed-%)
 .PHONY: $(LEVELS:%=synth-%) $(LEVELS:%=bench-%) $(LEVELS:%=early-%) $(LEVELS:%=signoff-%)
