@@ -358,3 +358,16 @@ Top outline              ~370 x 226    1.6:1, spine and four partitions
 
 The floorplan, the power grid and the IR budget are derived in
 doc/floorplan.rst. The outline of each level is fixed at RTL freeze.
+
+Power and static drop
+---------------------
+
+The 3% static drop per rail is shared out as 2.0% for the top and 1.0% for
+the partition, because their drops add. The partition is fed at the M7
+landing vias on its M6 straps, the top at bump sites on M9. Macro power is
+taken as 3 mW per ``sram_256x64``, 1.5 mW per ``regfile_32x46`` and 5 mW
+per ``sram_256x128``. The top's analysis loads each of the four
+``strip_unit`` instances with the partition's full workload power, macros
+included, drawn at its M6 supply pins. Sign-off takes that load from the
+partition's own run, and the top's run is not valid without it (a case
+found in review).
