@@ -60,7 +60,8 @@ ci:
 signoff:
 	$(MAKE) -k signoff-strip_unit signoff-conv_engine targets
 
-# Own target checks: SLVT share of each level, flat timing, idle power
+# Own target checks: SLVT share of each level, scan shift through every
+# chain, the four-state reset check, flat timing, idle power
 $(LEVELS:%=slvt-%): slvt-%:
 	python3 scripts/slvt_share.py build/$*/final.def
 
@@ -68,7 +69,7 @@ $(LEVELS:%=slvt-placed-%): slvt-placed-%: build/%/5_dpl.def
 	python3 scripts/slvt_share.py $<
 
 targets:
-	$(MAKE) -k slvt-strip_unit slvt-conv_engine flat-timing idle-power
+	$(MAKE) -k slvt-strip_unit slvt-conv_engine scan-shift scan-shift-through reset-xcheck flat-timing idle-power
 
 $(LEVELS:%=signoff-%): signoff-%: build/%/synth.v pnr-%
 	signoff run signoff/$*.toml --out build/signoff_$*

@@ -94,11 +94,127 @@ partition, ``result_channel_q[7]`` inverted            tile tags are captured at
 partition, leave-capture condition inverted            the captured values are already stable through the window
 =====================================================  ===========================================================
 
+Scan shift
+----------
+
+``scripts/scan_shift.py`` shifts a pattern through every chain of a level's
+netlist after stitching, normally the routed ``final.v``, in the simulator
+with the kit's cell models, four states and no delays. The chain lengths
+come from ``scan_chains.txt``, which stitching writes beside the netlist.
+The inputs are set as in ``shift`` mode: ``scan_en`` and ``test_mode`` are 1,
+both resets are inactive and both clocks run at 10 ns in phase. ``clk_en`` is
+held low, so only ``scan_en`` opens the partition's root clock gate, and every
+other input is unknown, so a chain that depends on a functional input shows.
+
+Each chain gets 24 zeros, 24 ones and then pseudo-random bits from a seed of
+its own, so that two crossed chains cannot pass. ``scan_out`` is strobed at
+every falling edge. A chain passes when every bit from its listed length on
+comes out in order and with the polarity that its length gives. The ASAP7
+scan flop has only ``QN``, so each stage inverts and a chain of odd length
+returns the pattern inverted. For a miss the script looks for a length within
+16 stages and a polarity that would explain the output, which tells a wrong
+length from a broken chain.
+
+At the top the partitions are black boxes, so we put a stand-in partition
+under the top's netlist that holds one plain flop per chain. Chains 0 to 15
+then check the top's wiring from ``scan_in[4p + q]`` to partition ``p``'s
+``scan_in[q]`` and back from its ``scan_out[q]``, as one stage that does not
+invert. Chains 16 to 20 are the top's own. With ``--through-partitions`` the
+partition's netlist goes into all four partitions and all 21 chains are
+shifted end to end, as a tester would. That run takes minutes rather than
+seconds, because the partitions' datapaths toggle in every shift cycle.
+
+The script prints a line per chain, ``FIGURE scan_chains_ok`` (the chains
+that shift correctly) and PASS or FAIL, and exits non-zero on a miss or when
+the simulation cannot run. ``make scan-shift`` runs both levels.
+
+==============================  ======  =======  ======  ======  ========
+Run                             Chains  Longest  Cycles  Time    Result
+==============================  ======  =======  ======  ======  ========
+strip_unit                      4       1,799    2,055   2 s     4 of 4
+conv_engine with stand-ins      21      1,972    2,228   9 s     21 of 21
+conv_engine through partitions  21      1,972    2,228   150 s   21 of 21
+==============================  ======  =======  ======  ======  ========
+
+We saw it fail on three bad inputs:
+
+* A copy of the partition's netlist with the ``SI`` nets of two flops
+  swapped (``u_input_transform.window_q[1304]`` and
+  ``u_output_transform.reduced_q[66]``), which sit in chains 0 and 1. Both
+  chains missed. The path to ``scan_out[1]`` became longer than the run, so
+  it gave nothing but unknowns, and the figure was 2.
+* The partition's chain list with chain 1 given as 1,800 flops. Chain 1
+  missed with "shifts as length 1799, inverted", and the figure was 3.
+* A copy of the top's netlist with two of partition 1's ``scan_in`` pins
+  swapped. Chains 6 and 7 missed, and the figure was 19.
+
+Four-state reset check
+----------------------
+
+``scripts/reset_xcheck.py`` runs ``tests/reset_xcheck_<level>_tb.sv`` on a
+level's final netlist, with the kit's cell models and the macro models,
+from an all-unknown start with delays off, in ``func`` mode. It then checks
+that no control output is unknown in any cycle after reset.
+
+In the partition, ``rst_n`` is low for 16 cycles with ``clk_en`` high.
+After the release the clock runs for 200 cycles and is then stopped by
+``clk_en`` for 100, as the top does when no group is queued. The inputs are
+what the top's partner registers hold after reset: tags, valids and settings
+are 0, while ``bc_weight``, ``bc_param`` and ``in_data`` are unknown, because
+those registers have no reset. ``st_ready``, ``st_row_free``, ``st_idle`` and
+``out_valid`` are checked at every falling edge, and ``out_data`` whenever
+``out_valid`` is high.
+
+At the top all four partitions run the partition's netlist. ``presetn`` is
+low for 8 ``pclk`` cycles and ``rst_n`` for at least 32 ``clk`` cycles, and
+the core reset is released last. The AXI slave is idle, with every ready
+high, no valid and unknown data, and the APB address and write data are
+unknown between transfers. For 600 ``clk`` cycles after the release we check
+every AXI valid and ready output, ``m_axi_wlast``, ``s_apb_pready``,
+``s_apb_pslverr`` and ``irq``, and the AR and AW address, length, ID, size
+and burst while their valid is high. Twenty ``pclk`` cycles after the
+release the bench reads ``STATUS``, ``IRQ_ENABLE``, ``IRQ_STATUS`` and
+``WIDTH``, which must return 0 without an error, and the unmapped offset
+0x100, which must return 0 with ``s_apb_pslverr``. Read data must be known
+in the access phase. It then writes a one-layer 64 x 8 descriptor and
+``START``, so that the weight fetch puts read requests on AR, which the
+idle slave never answers. The check fails if no request appears, because
+the AR fields would then go unchecked.
+
+``FIGURE xcheck_unknown_outputs`` counts the checked outputs that were
+unknown in at least one sample. The script exits non-zero on an unknown
+output, a wrong APB transfer or a run that does not finish.
+``make reset-xcheck`` runs both levels.
+
+===========  ===================  ================  =====  ======
+Level        Samples after reset  APB reads right   Time   Figure
+===========  ===================  ================  =====  ======
+strip_unit   300                  none made         1 s    0
+conv_engine  600, 4 with ARVALID  5 of 5            4 s    0
+===========  ===================  ================  =====  ======
+
+We saw it fail on two bad inputs:
+
+* A copy of the partition's netlist in which the reset term of the gate in
+  front of ``u_strip_sequencer.in_flight_q[0]`` was tied inactive. The
+  counter then never leaves its unknown start, ``st_idle`` was unknown from
+  the second cycle on, and the figure was 1.
+* A copy of the top's netlist in which bit 0 of ``IRQ_STATUS`` lost its
+  reset term in the same way. ``irq`` stayed known, because ``IRQ_ENABLE``
+  is 0 after reset and masks it, but the read of ``IRQ_STATUS`` returned an
+  unknown bit. The figure was 1 and the read failed. This case is why the
+  bench reads registers as well as watching the outputs.
+
+Both checks run with zero delay. They prove the chain order, the chain
+polarity and reset values, not shift timing. Hold on the shift paths is left
+to timing in ``shift`` mode. The kit ships cell models for RVT only, so the
+scripts give the LVT and SLVT cells renamed copies of them in the build
+folder, as the three flavours have the same function.
+
 Not yet run
 -----------
 
-The scan shift simulation through every chain, the four-state check that no
-control output is unknown after reset on the final netlists, and gate-level
-simulation of the routed netlists wait for the routed databases. The
-partition's own assertions (input FIFO overflow, a line-buffer row written
-before its last read, the tile's layer tag) run in every RTL simulation.
+Gate-level simulation of the bench on the routed netlists waits for the
+routed databases. The partition's own assertions (input FIFO overflow, a
+line-buffer row written before its last read, the tile's layer tag) run in
+every RTL simulation.
