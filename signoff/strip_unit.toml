@@ -49,12 +49,6 @@ stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and chains are stitched after the first global placement"
 
 # Port budgets
-# The root clock gate is clocked about one insertion delay ahead of the
-# registers, by design, so its enable is budgeted for that early edge.
-[[timing.offset]]
-name = ["u_clock_gate.u_cell"]
-reason = "root clock gate of the partition; it gates the whole tree, so it sits at the clk pin ahead of the tree's insertion delay"
-
 # clk_en ends on that gate. From the mean arrival it has about 600 ps (the
 # period less insertion, gate setup and uncertainty), of which the top takes
 # 60%.
