@@ -1,4 +1,4 @@
-# Abstract and timing view of the placed partition, for the top
+# Abstract and timing view of the routed partition, for the top
 
 # The view is written from the SDC without its driving cell, which would
 # otherwise be counted into every arc of the clock port.
@@ -15,11 +15,14 @@ close $source
 close $target
 set ::env(SDC) $plain_sdc
 
+# The views come from the routed partition, so the port budgets follow its
+# tree and every arc counts the extracted wires.
+set ::clock_tree_built 1
 source flow/load.tcl
 
 # Each corner's view is written in a session of its own, because with two
 # corners loaded the fast view takes the slow clock-to-output.
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT_DB)
 }

@@ -68,6 +68,34 @@ set place_repair_timing 1
 set place_route_estimate 1
 set picture_width 800
 
+# Clock tree
+set clock_estimate_layer M5
+set macro_clock_pins {clk wclk rclk}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 32
+set clock_max_skew 40
+set clock_ports {clk pclk}
+set port_buffer BUFx2_ASAP7_75t_R
+set hold_cells {}
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
+set cts_setup_margin 10
+set cts_hold_margin 15
+
+# Routing
+set grt_setup_margin 10
+set grt_hold_margin 10
+set route_end_iteration 64
+
+# Routed ECO
+set eco_rounds 3
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# Finish
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # IR estimate
 set ir_supply 0.7
 set ir_activity 0.2

@@ -1,0 +1,52 @@
+# Timing ECO on the routed database: repair on extracted wires, reroute
+
+set ::clock_tree_built 1
+source flow/load_corners.tcl
+source flow/pin_channels.tcl
+tee -variable sdc_messages [list read_sdc $::env(SDC)]
+free_scan_enable
+
+lassign [split $signal_layers -] bottom_layer top_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set rules $platform/rcx_patterns.rules
+set_extraction_rules_file $rules
+
+extract_parasitics -for_timing -ext_model_file $rules
+puts "eco: before"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+
+# Each round repairs setup and hold on the extracted wires, routes the
+# changed nets again and is taken back if it lost.  A pass under the shift
+# SDC mends only that mode's own checks and leaves slews and loads, which
+# do not change with the mode, to the functional pass.
+set pass_args {}
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
+  set pass_args -skip_design
+}
+repair_routed_timing -rounds $eco_rounds {*}$pass_args \
+  -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -extract_args [list -ext_model_file $rules] \
+  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+
+set remaining [finish_route]
+write_db $::env(OUT_DB)
+
+extract_parasitics -for_timing -ext_model_file $rules
+puts "eco: after, $remaining markers"
+set report [file rootname $::env(OUT_DB)].rpt
+file delete $report
+foreach command {
+  {report_worst_slack -max}
+  report_tns
+  {report_worst_slack -min}
+  {report_tns -min}
+  {report_checks -path_delay max -corner slow -group_path_count 5 -format end}
+  {report_checks -path_delay min -corner fast -group_path_count 5 -format end}} {
+  tee -append -file $report $command
+}
+if {$remaining > 0} {
+  error "eco: $remaining markers left"
+}

@@ -1,0 +1,57 @@
+Routing of conv_engine
+======================
+
+The top routes signals on M2 to M7, and only M7 crosses a partition,
+because the partition's abstract closes M1 to M6 over its whole area. Global
+routing ends without overflow in every run. The incremental route after
+repair starts from an overflow of about 1,700 and clears it. Detailed
+routing is where the runs differed.
+
+Route 1 read the partition's views from its second route. It routed clean in
+10 minutes, met setup by 15 ps and hold by 11 ps after the routed ECO, and
+then failed in the GDS merge. KLayout counts relative LEF paths from the
+DEF's folder, so the partition's abstract was not found and its cell came
+out empty::
+
+    Warning: Macro not found in LEF file: strip_unit - creating dummy macro
+    gds: strip_unit has no layout
+
+The merge now gives every LEF by its absolute path.
+
+Route 2 read the views of the partition's final route and stopped with
+6,424 markers and 79 wiring faults after 15 minutes, most of them shorts on
+M6::
+
+    [WARNING DRT-9910] 6424 violations are left after 10 rounds; this call does not close the route.
+    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (12374 to 6103 in 16 passes).
+
+Nearly all markers lay in the south 40 um of the spine, under the output
+FIFOs, where 20 um squares held 68 to 87% cell area and 35 to 45% of the
+cells were hold buffers. Most of these pad scan links (QN to SI) between
+registers whose clocks arrive up to 137 ps apart in the top's tree. A
+further detailed route on the same database fell only to about 3,500
+markers in ten minutes, so we stopped it. For route 3 the top may use the
+kit's delay cells (HB1 to HB4) in hold repair, which the platform's bar on
+``*xp*`` cells had kept out. The clock-tree stage then added 3,205 hold
+buffers instead of 4,774, the densest squares fell to 62 to 81%, and
+detailed routing closed in 12 minutes.
+
+==========================================  ==========  ==========  ==========
+Figure                                      Route 1     Route 2     Route 3
+==========================================  ==========  ==========  ==========
+Setup slack at global route (ps)            +14.0       +43.0       +22.5
+Hold slack at global route (ps)             +10.3       +10.0       +12.2
+Overflow after global route                 0           0           0
+Router markers after detailed route         0           6,424       0
+Setup slack, final, extracted (ps)          +15.2       n/a         +11.6
+Hold slack, final, extracted (ps)           +11.1       n/a         +5.2
+Standard cells                              48,098      n/a         48,446
+Standard-cell area (um2)                    6,537       n/a         6,447
+==========================================  ==========  ==========  ==========
+
+The top's cells double from placement (24,156) to the final layout, most of
+the increase being hold buffers and 800 clock buffers. The worst setup
+endpoint of route 3 is ``scan_out[7]``, which the functional SDC holds to
+the 470 ps budget of any synchronous port. These figures count ``scan_en``
+as free and read the partitions through their timing views, so paths inside
+a partition are not in them, and flat timing is not checked here.
