@@ -1,4 +1,4 @@
-# Floorplan, power grid, scan and placement with laypnr; pictures with openroad
+# Floorplan to GDS with laypnr, the GDS merge with KLayout, pictures with openroad
 
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
@@ -75,10 +75,10 @@ PNR_BLOCKS_conv_engine := $(PNR_BUILD)/strip_unit/strip_unit.lef $(PNR_BUILD)/st
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 
 
-$(PNR_BUILD)/strip_unit/strip_unit.lef $(PNR_BUILD)/strip_unit/strip_unit_slow.lib &: $(PNR_BUILD)/strip_unit/5_dpl.odb flow/abstract.tcl $(PNR_SETTINGS_strip_unit)
+$(PNR_BUILD)/strip_unit/strip_unit.lef $(PNR_BUILD)/strip_unit/strip_unit_slow.lib &: $(PNR_BUILD)/strip_unit/final.odb flow/abstract.tcl $(PNR_SETTINGS_strip_unit)
 	$(call pnr_stage,strip_unit,flow/abstract.tcl,$<,$(PNR_BUILD)/strip_unit/strip_unit.lef)
 
-$(PNR_BUILD)/strip_unit/strip_unit_%.lib: $(PNR_BUILD)/strip_unit/5_dpl.odb flow/abstract.tcl $(PNR_SETTINGS_strip_unit)
+$(PNR_BUILD)/strip_unit/strip_unit_%.lib: $(PNR_BUILD)/strip_unit/final.odb flow/abstract.tcl $(PNR_SETTINGS_strip_unit)
 	$(call pnr_stage,strip_unit,flow/abstract.tcl,$<,$(PNR_BUILD)/strip_unit/strip_unit.lef,$*)
 
 abstract-strip_unit: $(PNR_BUILD)/strip_unit/strip_unit.lef
@@ -87,3 +87,71 @@ abstract-strip_unit: $(PNR_BUILD)/strip_unit/strip_unit_typical.lib $(PNR_BUILD)
 pnr: $(PNR_LEVELS:%=pnr-%)
 
 .PHONY: pnr abstract-strip_unit
+
+# Clock tree, routing and the final layout, from the placed level on.
+# These stages load the slow and the fast corner together.
+PNR_LATE := flow/load_corners.tcl flow/common.tcl flow/pin_channels.tcl
+
+define pnr_late_level
+PNR_LATE_SETTINGS_$(1) := $(PNR_LATE) flow/settings/$(1).tcl $$(PNR_SDC_$(1)) $$(PNR_LATE_BLOCKS_$(1))
+
+$(PNR_BUILD)/$(1)/6_cts.odb: $(PNR_BUILD)/$(1)/5_dpl.odb flow/clock_tree.tcl $$(PNR_LATE_SETTINGS_$(1))
+	$$(call pnr_stage,$(1),flow/clock_tree.tcl,$$<,$$@)
+	@grep '^clock:.*taken off' $(PNR_BUILD)/$(1)/6_cts.log
+	@sed -n '/^worst slack/p; /^tns/p' $(PNR_BUILD)/$(1)/6_cts.rpt
+
+$(PNR_BUILD)/$(1)/7_grt.odb: $(PNR_BUILD)/$(1)/6_cts.odb flow/global_route.tcl $$(PNR_LATE_SETTINGS_$(1))
+	$$(call pnr_stage,$(1),flow/global_route.tcl,$$<,$$@)
+	@sed -n '/^worst slack/p; /^tns/p' $(PNR_BUILD)/$(1)/7_grt.rpt
+
+$(PNR_BUILD)/$(1)/8_route.odb: $(PNR_BUILD)/$(1)/7_grt.odb flow/detail_route.tcl $$(PNR_LATE_SETTINGS_$(1))
+	$$(call pnr_stage,$(1),flow/detail_route.tcl,$$<,$$@)
+	@grep '^route:' $(PNR_BUILD)/$(1)/8_route.log
+
+$(PNR_BUILD)/$(1)/9_eco.odb: $(PNR_BUILD)/$(1)/8_route.odb flow/eco.tcl $$(PNR_LATE_SETTINGS_$(1))
+	$$(call pnr_stage,$(1),flow/eco.tcl,$$<,$$@)
+	@sed -n '/^worst slack/p; /^tns/p' $(PNR_BUILD)/$(1)/9_eco.rpt
+
+# A second ECO pass under the shift mode's SDC, where it has checks of its own
+$(PNR_BUILD)/$(1)/9_eco_shift.odb: $(PNR_BUILD)/$(1)/9_eco.odb flow/eco.tcl $$(PNR_LATE_SETTINGS_$(1)) constraints/$(1).shift.sdc
+	env LEVEL=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) THREADS=$(PNR_THREADS) SDC=constraints/$(1).shift.sdc ECO_MODE=shift \
+	  IN_DB=$$< OUT_DB=$$@ $(LAYPNR) -exit flow/eco.tcl > $(PNR_BUILD)/$(1)/9_eco_shift.log 2>&1 \
+	  || { tail -n 30 $(PNR_BUILD)/$(1)/9_eco_shift.log; exit 1; }
+	@sed -n '/^worst slack/p; /^tns/p' $(PNR_BUILD)/$(1)/9_eco_shift.rpt
+
+$(PNR_BUILD)/$(1)/final.odb $(PNR_BUILD)/$(1)/final.def $(PNR_BUILD)/$(1)/final.v &: $(PNR_BUILD)/$(1)/$$(PNR_LAST_ECO_$(1)) flow/finish.tcl $$(PNR_LATE_SETTINGS_$(1))
+	$$(call pnr_stage,$(1),flow/finish.tcl,$$<,$(PNR_BUILD)/$(1)/final.odb)
+	@sed -n '/^worst slack/p; /^tns/p' $(PNR_BUILD)/$(1)/final.rpt
+
+# The GDS merge runs in KLayout
+$(PNR_BUILD)/$(1)/final.gds: $(PNR_BUILD)/$(1)/final.def flow/gds.py $$(PNR_GDS_BLOCKS_$(1))
+	$(KLAYOUT) -b -r flow/gds.py -rd level=$(1) -rd build=$(PNR_BUILD)/$(1) \
+	  -rd blocks="$$(PNR_GDS_BLOCK_NAMES_$(1))" -rd macros="$$(PNR_MACROS_$(1))" \
+	  -rd allow_empty='$(PNR_EMPTY_CELLS)' > $(PNR_BUILD)/$(1)/gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_BUILD)/$(1)/gds.log; exit 1; }
+	@grep '^gds:.*written' $(PNR_BUILD)/$(1)/gds.log
+
+cts-$(1): $(PNR_BUILD)/$(1)/6_cts.odb
+grt-$(1): $(PNR_BUILD)/$(1)/7_grt.odb
+route-$(1): $(PNR_BUILD)/$(1)/8_route.odb
+final-$(1): $(PNR_BUILD)/$(1)/final.odb $(PNR_BUILD)/$(1)/final.gds
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+endef
+
+# The memories come as abstracts without layout, so their cells stay empty.
+KLAYOUT ?= klayout
+PNR_EMPTY_CELLS := fake.*
+PNR_MACROS_strip_unit := fakeram_256x64 fakeregfile_32x46
+PNR_MACROS_conv_engine := fakeram_256x128
+PNR_GDS_BLOCK_NAMES_conv_engine := strip_unit
+PNR_GDS_BLOCKS_conv_engine := $(PNR_BUILD)/strip_unit/final.gds $(PNR_BUILD)/strip_unit/strip_unit.lef
+PNR_LATE_BLOCKS_conv_engine := $(PNR_BUILD)/strip_unit/strip_unit_fast.lib
+
+# In the shift mode the top's resets are inputs like any other, and their
+# removal checks at the reset synchronizers need a hold repair that the
+# functional SDC does not ask for.  The partition has no such check.
+PNR_LAST_ECO_strip_unit := 9_eco.odb
+PNR_LAST_ECO_conv_engine := 9_eco_shift.odb
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_late_level,$(level))))
