@@ -89,7 +89,8 @@ First review
      - high
      - Bumps on a 40 um pitch per rail, M7 straps over the partitions, the
        partition's sources at the M7 landing vias.
-     - the first full sign-off (ir at both levels)
+     - the first full sign-off: the routed partition drops 1.50% on VDD
+       and 1.31% on VSS against its 1.0% share, listed as open
    * - B3
      - Utilization counted pin channels that hold no tapped rows: 3,300 um2
        of cells was 66%, not 54%.
@@ -107,9 +108,11 @@ First review
    * - B5
      - The root clock gate's enable breaks ASAP7's port-skew limit.
      - medium
-     - The gate is listed as a register clocked apart, and ``clk_en`` is
-       budgeted from the mean arrival (about 600 ps).
-     - ``signoff run`` timing on the routed partition
+     - ``clk_en`` is budgeted from the mean arrival (about 600 ps). The
+       gate was to be listed as a register clocked apart, but sign-off's
+       port-skew check does not count a clock gate among the port
+       registers, so the entry matched nothing and was dropped.
+     - whole sign-off of the routed partition: clocks and slack pass
 
 Second review
 -------------
