@@ -43,7 +43,17 @@ module input_fifo #(
   assign not_empty = push || (count_q != 4'd0);
   assign head      = (count_q == 4'd0) ? push_data : entries_q[read_pointer_q];
 
+  // Assertions act only after the registered reset has been low once: a
+  // netlist that powers up at random holds garbage until then.
+  logic assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // The input has no ready, so a full FIFO would lose a beat
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(push && (count_q == 4'd8)));
+  assert property (@(posedge clk) disable iff (!assertions_armed || reset_n !== 1'b1) !(push && (count_q == 4'd8)));
 
 endmodule

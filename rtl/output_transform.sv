@@ -228,7 +228,17 @@ module output_transform (
   assign out_valid      = leaving_q && to_output;
   assign out_channels   = tile_pixel_q[leave_index_q];
 
+  // Assertions act only after the registered reset has been low once: a
+  // netlist that powers up at random holds garbage until then.
+  logic assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // The next tile's bytes must not arrive before the last pixel has left
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(byte_valid && leaving_q));
+  assert property (@(posedge clk) disable iff (!assertions_armed || reset_n !== 1'b1) !(byte_valid && leaving_q));
 
 endmodule

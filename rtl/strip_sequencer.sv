@@ -408,8 +408,18 @@ module strip_sequencer (
 
   assign idle = in_flight_q == 2'd0;
 
+  // Assertions act only after the registered reset has been low once: a
+  // netlist that powers up at random holds garbage until then.
+  logic assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // The top issues only a transformed tile, and of the layer we expect
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !bc_start || half_full_q[issue_half_q]);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !bc_start || (bc_layer == tag_layer_q[issue_half_q]));
+  assert property (@(posedge clk) disable iff (!assertions_armed || reset_n !== 1'b1) !bc_start || half_full_q[issue_half_q]);
+  assert property (@(posedge clk) disable iff (!assertions_armed || reset_n !== 1'b1) !bc_start || (bc_layer == tag_layer_q[issue_half_q]));
 
 endmodule

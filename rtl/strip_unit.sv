@@ -326,6 +326,16 @@ module strip_unit #(
   end
 
   // A layer row may be overwritten only after the next layer's band of the
+  // Assertions act only after the registered reset has been low once: a
+  // netlist that powers up at random holds garbage until then.
+  logic assertions_armed = 1'b0;
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // previous step, its last reader, has been transformed.
   logic signed [13:0] write_step;
   logic               reader_passed;
@@ -336,6 +346,6 @@ module strip_unit #(
                       || (($signed({2'b0, schedule_step}) == write_step - 14'sd1)
                           && (schedule_layer > write_layer + 2'd1));
 
-  assert property (@(posedge gated_clk) disable iff (reset_n !== 1'b1) !lb_write_grant || reader_passed);
+  assert property (@(posedge gated_clk) disable iff (!assertions_armed || reset_n !== 1'b1) !lb_write_grant || reader_passed);
 
 endmodule
