@@ -55,3 +55,42 @@ endpoint of route 3 is ``scan_out[7]``, which the functional SDC holds to
 the 470 ps budget of any synchronous port. These figures count ``scan_en``
 as free and read the partitions through their timing views, so paths inside
 a partition are not in them, and flat timing is not checked here.
+
+The whole sign-off of route 3 passed routing, DRC (0 markers beyond the
+stock ones), LVS, the grid, the drop (1.03% against the top's 2.0%), the
+clocks (31 ps of port skew, 59.7 ps of clock slew against 60) and the
+electrical limits. The functional mode met setup by 8.7 ps at the slow
+corner and hold by 4.4 ps at the fast one. Gate simulation failed on the
+synthesized netlist as well as the final one, at a partition assertion at
+time 0, so it is not the layout's. Slack failed on one kind of check, removal
+in the shift mode::
+
+    fail removal/shift/SS: -0.054456 ns (at least 0), rst_n to u_core_reset.stage1$_DFF_PN0_/RESETN; 4 of 4 endpoints miss
+    fail removal/shift/TT: -0.04544 ns
+    fail removal/shift/FF: -0.036524 ns
+
+In the functional mode the resets are bounded by set_max_delay and have no
+hold or removal check, so the layout stages, which time the functional SDC,
+never saw this. In the shift mode the tester drives ``rst_n`` like any other
+input, from the registers' mean clock arrival (347 ps), while the reset
+synchronizer sits on a late leaf (393 ps) and asks 40 ps of removal time.
+The top now gets a second routed ECO pass under the shift SDC, which only
+repairs that mode's hold and removal checks. It put delay cells on the four
+reset paths and moved the flow's shift-mode hold slack from -65.7 ps to
++5.2 ps, with setup unchanged. A quick sign-off of slack, electrical limits
+and clocks on the result then passed every item:
+
+===============================  =====================  =====================
+Sign-off figure                  Route 3                Route 3 and shift ECO
+===============================  =====================  =====================
+Setup, func, SS (ps)             +8.7                   +8.7
+Hold, func, FF (ps)              +4.4                   +4.4
+Hold and removal, shift, SS      -54.5                  +13.4
+Port skew (ps)                   31                     31
+Clock slew at typical (ps)       59.7                   59.7
+===============================  =====================  =====================
+
+Not run again after the shift ECO: DRC, LVS, routing and the rest of the
+whole sign-off, although the ECO changed four cells and their wires. The
+top's margins are thin. Hold at the fast corner is 4.4 ps, which flat timing
+may eat, and the clock slew is 0.3 ps under its limit.
