@@ -71,8 +71,10 @@ $(LEVELS:%=slvt-placed-%): slvt-placed-%: build/%/5_dpl.def
 targets:
 	$(MAKE) -k slvt-strip_unit slvt-conv_engine scan-shift scan-shift-through reset-xcheck flat-timing idle-power
 
-$(LEVELS:%=signoff-%): signoff-%: build/%/synth.v pnr-%
+$(LEVELS:%=signoff-%): signoff-%: build/%/synth.v final-%
 	signoff run signoff/$*.toml --out build/signoff_$*
+
+signoff-conv_engine: abstract-strip_unit
 
 clean:
 	rm -rf $(LEVELS:%=build/%) build/signoff_*
