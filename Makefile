@@ -11,6 +11,17 @@ rtl_files = $(shell echo 'package require json; puts [dict get [json::json2dict 
 # Last netlist of the partition's flow in CI, after global placement
 PLACED_NETLIST ?= build/strip_unit/place.v
 
+# Content stamps: a stage depends on the stamps of its source files, and a
+# stamp is rewritten only when its file's content changes, so a checkout that
+# only moves dates redoes nothing
+content = $(patsubst %,build/content/%.sha1,$(1))
+
+build/content/%.sha1: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $* | cmp -s - $@ || sha1sum $* > $@
+
+FORCE:
+
 include $(sort $(wildcard tools/*.mk))
 
 .DEFAULT_GOAL := synth
@@ -79,6 +90,6 @@ signoff-conv_engine: abstract-strip_unit
 clean:
 	rm -rf $(LEVELS:%=build/%) build/signoff_*
 
-.PHONY: synth equiv validate ci signoff targets clean early-place-strip_unit
+.PHONY: FORCE synth equiv validate ci signoff targets clean early-place-strip_unit
 .PHONY: $(LEVELS:%=slvt-%) $(LEVELS:%=slvt-placed-%)
 .PHONY: $(LEVELS:%=synth-%) $(LEVELS:%=bench-%) $(LEVELS:%=early-%) $(LEVELS:%=signoff-%)
