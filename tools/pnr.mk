@@ -7,7 +7,7 @@ PNR_BUILD ?= build
 PNR_PICTURE_WIDTH ?= 640
 PNR_LEVELS := strip_unit conv_engine
 
-PNR_COMMON := flow/load.tcl flow/common.tcl
+PNR_COMMON := $(call content,flow/load.tcl flow/common.tcl)
 
 # One laypnr session per stage: $(1) level, $(2) script, $(3) input database
 # or empty for the netlist, $(4) output database, $(5) corner if not slow
@@ -22,37 +22,37 @@ endef
 define pnr_level
 PNR_NETLIST_$(1) ?= build/$(1)/synth.v
 PNR_SDC_$(1) ?= constraints/$(1).func.sdc
-PNR_SETTINGS_$(1) := $(PNR_COMMON) flow/settings/$(1).tcl $$(PNR_SDC_$(1))
+PNR_SETTINGS_$(1) := $(PNR_COMMON) $$(call content,flow/settings/$(1).tcl $$(PNR_SDC_$(1)))
 
-$(PNR_BUILD)/$(1)/2_floorplan.odb: $$(PNR_NETLIST_$(1)) flow/$(1)/floorplan.tcl $$(PNR_SETTINGS_$(1)) $$(PNR_BLOCKS_$(1))
+$(PNR_BUILD)/$(1)/2_floorplan.odb: $$(PNR_NETLIST_$(1)) $(call content,flow/$(1)/floorplan.tcl) $$(PNR_SETTINGS_$(1)) $$(PNR_BLOCKS_$(1))
 	$$(call pnr_stage,$(1),flow/$(1)/floorplan.tcl,,$$@)
 
-$(PNR_BUILD)/$(1)/3_pdn.odb: $(PNR_BUILD)/$(1)/2_floorplan.odb flow/$(1)/pdn.tcl $$(PNR_SETTINGS_$(1))
+$(PNR_BUILD)/$(1)/3_pdn.odb: $(PNR_BUILD)/$(1)/2_floorplan.odb $(call content,flow/$(1)/pdn.tcl) $$(PNR_SETTINGS_$(1))
 	$$(call pnr_stage,$(1),flow/$(1)/pdn.tcl,$$<,$$@)
 
-$(PNR_BUILD)/$(1)/3_scan.odb $(PNR_BUILD)/$(1)/3_scan.def &: $(PNR_BUILD)/$(1)/3_pdn.odb flow/scan_replace.tcl $$(PNR_SETTINGS_$(1))
+$(PNR_BUILD)/$(1)/3_scan.odb $(PNR_BUILD)/$(1)/3_scan.def &: $(PNR_BUILD)/$(1)/3_pdn.odb $(call content,flow/scan_replace.tcl) $$(PNR_SETTINGS_$(1))
 	$$(call pnr_stage,$(1),flow/scan_replace.tcl,$$<,$(PNR_BUILD)/$(1)/3_scan.odb)
 
-$(PNR_BUILD)/$(1)/4_gpl.odb: $(PNR_BUILD)/$(1)/3_scan.odb flow/global_place.tcl $$(PNR_SETTINGS_$(1))
+$(PNR_BUILD)/$(1)/4_gpl.odb: $(PNR_BUILD)/$(1)/3_scan.odb $(call content,flow/global_place.tcl) $$(PNR_SETTINGS_$(1))
 	$$(call pnr_stage,$(1),flow/global_place.tcl,$$<,$$@)
 
-$(PNR_BUILD)/$(1)/4_stitched.odb $(PNR_BUILD)/$(1)/place.v &: $(PNR_BUILD)/$(1)/4_gpl.odb flow/scan_stitch.tcl $$(PNR_SETTINGS_$(1))
+$(PNR_BUILD)/$(1)/4_stitched.odb $(PNR_BUILD)/$(1)/place.v &: $(PNR_BUILD)/$(1)/4_gpl.odb $(call content,flow/scan_stitch.tcl) $$(PNR_SETTINGS_$(1))
 	$$(call pnr_stage,$(1),flow/scan_stitch.tcl,$$<,$(PNR_BUILD)/$(1)/4_stitched.odb)
 
-$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_BUILD)/$(1)/5_dpl.def &: $(PNR_BUILD)/$(1)/4_stitched.odb flow/detail_place.tcl $$(PNR_SETTINGS_$(1))
+$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_BUILD)/$(1)/5_dpl.def &: $(PNR_BUILD)/$(1)/4_stitched.odb $(call content,flow/detail_place.tcl) $$(PNR_SETTINGS_$(1))
 	$$(call pnr_stage,$(1),flow/detail_place.tcl,$$<,$(PNR_BUILD)/$(1)/5_dpl.odb)
 	@sed -n '/^floorplan:/p; /^worst slack/p; /^tns/p; /GRT-9041/p' $(PNR_BUILD)/$(1)/5_dpl.rpt
 
 # The viewer draws standard cells only at about 4 pixels a micron, so the
 # picture is drawn large and then scaled down for the README.
-$(PNR_BUILD)/$(1)/$(1).png: $(PNR_BUILD)/$(1)/5_dpl.def flow/picture.tcl flow/settings/$(1).tcl
+$(PNR_BUILD)/$(1)/$(1).png: $(PNR_BUILD)/$(1)/5_dpl.def $(call content,flow/picture.tcl flow/settings/$(1).tcl)
 	env QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) DEF=$$< \
 	  PNG=$(PNR_BUILD)/$(1)/$(1)_full.png \
 	  $(OPENROAD) -exit flow/picture.tcl > $(PNR_BUILD)/$(1)/picture.log 2>&1 \
 	  || { tail -n 20 $(PNR_BUILD)/$(1)/picture.log; exit 1; }
 	convert $(PNR_BUILD)/$(1)/$(1)_full.png -resize $(PNR_PICTURE_WIDTH)x -colors 64 $$@
 
-$(PNR_BUILD)/$(1)/ir_estimate.log: $(PNR_BUILD)/$(1)/5_dpl.odb flow/ir_estimate.tcl $$(PNR_SETTINGS_$(1))
+$(PNR_BUILD)/$(1)/ir_estimate.log: $(PNR_BUILD)/$(1)/5_dpl.odb $(call content,flow/ir_estimate.tcl) $$(PNR_SETTINGS_$(1))
 	$$(call pnr_stage,$(1),flow/ir_estimate.tcl,$$<,$(PNR_BUILD)/$(1)/ir_estimate.odb)
 	@grep -E '^(ir:|Total power|Worstcase|Average IR|Percentage)' $$@
 
@@ -75,10 +75,10 @@ PNR_BLOCKS_conv_engine := $(PNR_BUILD)/strip_unit/strip_unit.lef $(PNR_BUILD)/st
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 
 
-$(PNR_BUILD)/strip_unit/strip_unit.lef $(PNR_BUILD)/strip_unit/strip_unit_slow.lib &: $(PNR_BUILD)/strip_unit/final.odb flow/abstract.tcl $(PNR_SETTINGS_strip_unit)
+$(PNR_BUILD)/strip_unit/strip_unit.lef $(PNR_BUILD)/strip_unit/strip_unit_slow.lib &: $(PNR_BUILD)/strip_unit/final.odb $(call content,flow/abstract.tcl) $(PNR_SETTINGS_strip_unit)
 	$(call pnr_stage,strip_unit,flow/abstract.tcl,$<,$(PNR_BUILD)/strip_unit/strip_unit.lef)
 
-$(PNR_BUILD)/strip_unit/strip_unit_%.lib: $(PNR_BUILD)/strip_unit/final.odb flow/abstract.tcl $(PNR_SETTINGS_strip_unit)
+$(PNR_BUILD)/strip_unit/strip_unit_%.lib: $(PNR_BUILD)/strip_unit/final.odb $(call content,flow/abstract.tcl) $(PNR_SETTINGS_strip_unit)
 	$(call pnr_stage,strip_unit,flow/abstract.tcl,$<,$(PNR_BUILD)/strip_unit/strip_unit.lef,$*)
 
 abstract-strip_unit: $(PNR_BUILD)/strip_unit/strip_unit.lef
@@ -90,41 +90,41 @@ pnr: $(PNR_LEVELS:%=pnr-%)
 
 # Clock tree, routing and the final layout, from the placed level on.
 # These stages load the slow and the fast corner together.
-PNR_LATE := flow/load_corners.tcl flow/common.tcl flow/pin_channels.tcl
+PNR_LATE := $(call content,flow/load_corners.tcl flow/common.tcl flow/pin_channels.tcl)
 
 define pnr_late_level
-PNR_LATE_SETTINGS_$(1) := $(PNR_LATE) flow/settings/$(1).tcl $$(PNR_SDC_$(1)) $$(PNR_LATE_BLOCKS_$(1))
+PNR_LATE_SETTINGS_$(1) := $(PNR_LATE) $$(call content,flow/settings/$(1).tcl $$(PNR_SDC_$(1))) $$(PNR_LATE_BLOCKS_$(1))
 
-$(PNR_BUILD)/$(1)/6_cts.odb: $(PNR_BUILD)/$(1)/5_dpl.odb flow/clock_tree.tcl $$(PNR_LATE_SETTINGS_$(1))
+$(PNR_BUILD)/$(1)/6_cts.odb: $(PNR_BUILD)/$(1)/5_dpl.odb $(call content,flow/clock_tree.tcl) $$(PNR_LATE_SETTINGS_$(1))
 	$$(call pnr_stage,$(1),flow/clock_tree.tcl,$$<,$$@)
 	@grep '^clock:.*taken off' $(PNR_BUILD)/$(1)/6_cts.log
 	@sed -n '/^worst slack/p; /^tns/p' $(PNR_BUILD)/$(1)/6_cts.rpt
 
-$(PNR_BUILD)/$(1)/7_grt.odb: $(PNR_BUILD)/$(1)/6_cts.odb flow/global_route.tcl $$(PNR_LATE_SETTINGS_$(1))
+$(PNR_BUILD)/$(1)/7_grt.odb: $(PNR_BUILD)/$(1)/6_cts.odb $(call content,flow/global_route.tcl) $$(PNR_LATE_SETTINGS_$(1))
 	$$(call pnr_stage,$(1),flow/global_route.tcl,$$<,$$@)
 	@sed -n '/^worst slack/p; /^tns/p' $(PNR_BUILD)/$(1)/7_grt.rpt
 
-$(PNR_BUILD)/$(1)/8_route.odb: $(PNR_BUILD)/$(1)/7_grt.odb flow/detail_route.tcl $$(PNR_LATE_SETTINGS_$(1))
+$(PNR_BUILD)/$(1)/8_route.odb: $(PNR_BUILD)/$(1)/7_grt.odb $(call content,flow/detail_route.tcl) $$(PNR_LATE_SETTINGS_$(1))
 	$$(call pnr_stage,$(1),flow/detail_route.tcl,$$<,$$@)
 	@grep '^route:' $(PNR_BUILD)/$(1)/8_route.log
 
-$(PNR_BUILD)/$(1)/9_eco.odb: $(PNR_BUILD)/$(1)/8_route.odb flow/eco.tcl $$(PNR_LATE_SETTINGS_$(1))
+$(PNR_BUILD)/$(1)/9_eco.odb: $(PNR_BUILD)/$(1)/8_route.odb $(call content,flow/eco.tcl) $$(PNR_LATE_SETTINGS_$(1))
 	$$(call pnr_stage,$(1),flow/eco.tcl,$$<,$$@)
 	@sed -n '/^worst slack/p; /^tns/p' $(PNR_BUILD)/$(1)/9_eco.rpt
 
 # A second ECO pass under the shift mode's SDC, where it has checks of its own
-$(PNR_BUILD)/$(1)/9_eco_shift.odb: $(PNR_BUILD)/$(1)/9_eco.odb flow/eco.tcl $$(PNR_LATE_SETTINGS_$(1)) constraints/$(1).shift.sdc
+$(PNR_BUILD)/$(1)/9_eco_shift.odb: $(PNR_BUILD)/$(1)/9_eco.odb $(call content,flow/eco.tcl) $$(PNR_LATE_SETTINGS_$(1)) $(call content,constraints/$(1).shift.sdc)
 	env LEVEL=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) THREADS=$(PNR_THREADS) SDC=constraints/$(1).shift.sdc ECO_MODE=shift \
 	  IN_DB=$$< OUT_DB=$$@ $(LAYPNR) -exit flow/eco.tcl > $(PNR_BUILD)/$(1)/9_eco_shift.log 2>&1 \
 	  || { tail -n 30 $(PNR_BUILD)/$(1)/9_eco_shift.log; exit 1; }
 	@sed -n '/^worst slack/p; /^tns/p' $(PNR_BUILD)/$(1)/9_eco_shift.rpt
 
-$(PNR_BUILD)/$(1)/final.odb $(PNR_BUILD)/$(1)/final.def $(PNR_BUILD)/$(1)/final.v &: $(PNR_BUILD)/$(1)/$$(PNR_LAST_ECO_$(1)) flow/finish.tcl $$(PNR_LATE_SETTINGS_$(1))
+$(PNR_BUILD)/$(1)/final.odb $(PNR_BUILD)/$(1)/final.def $(PNR_BUILD)/$(1)/final.v &: $(PNR_BUILD)/$(1)/$$(PNR_LAST_ECO_$(1)) $(call content,flow/finish.tcl) $$(PNR_LATE_SETTINGS_$(1))
 	$$(call pnr_stage,$(1),flow/finish.tcl,$$<,$(PNR_BUILD)/$(1)/final.odb)
 	@sed -n '/^worst slack/p; /^tns/p' $(PNR_BUILD)/$(1)/final.rpt
 
 # The GDS merge runs in KLayout
-$(PNR_BUILD)/$(1)/final.gds: $(PNR_BUILD)/$(1)/final.def flow/gds.py $$(PNR_GDS_BLOCKS_$(1))
+$(PNR_BUILD)/$(1)/final.gds: $(PNR_BUILD)/$(1)/final.def $(call content,flow/gds.py) $$(PNR_GDS_BLOCKS_$(1))
 	$(KLAYOUT) -b -r flow/gds.py -rd level=$(1) -rd build=$(PNR_BUILD)/$(1) \
 	  -rd blocks="$$(PNR_GDS_BLOCK_NAMES_$(1))" -rd macros="$$(PNR_MACROS_$(1))" \
 	  -rd allow_empty='$(PNR_EMPTY_CELLS)' > $(PNR_BUILD)/$(1)/gds.log 2>&1 \
