@@ -98,3 +98,124 @@ column.
      - not run
      - 4,471 (25.1% of spine rows)
      - top-place.rst
+   * - cts-1
+     - 8fe2995
+     - strip_unit
+     - clock tree
+     - +27.7
+     - 0
+     - +15.0
+     - n/a
+     - n/a
+     - n/a
+     - strip-clock-tree.rst
+   * - cts-2
+     - 8fe2995
+     - strip_unit
+     - clock tree
+     - +32.1
+     - 0
+     - +15.0
+     - n/a
+     - n/a
+     - n/a
+     - strip-clock-tree.rst
+   * - route-1
+     - 8fe2995
+     - strip_unit
+     - final; quick sign-off
+     - +24.7 (sign-off +31.0)
+     - 0
+     - +11.9 (sign-off +10.6)
+     - 0
+     - 0 markers; 10 slew misses
+     - n/a
+     - strip-route.rst
+   * - route-2
+     - 8fe2995
+     - strip_unit
+     - final
+     - +31.6
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - n/a
+     - strip-route.rst
+   * - route-3
+     - 8fe2995
+     - strip_unit
+     - GDS, whole sign-off (so_strip)
+     - +37.8 (sign-off +43.6)
+     - 0
+     - +9.0 (sign-off +6.5 at FF)
+     - 0
+     - 0
+     - 5,751 (38,797 cells)
+     - strip-route.rst
+   * - cts-1
+     - 8fe2995
+     - conv_engine
+     - stopped in global route
+     - -724.7
+     - -95,199
+     - -510.9
+     - n/a
+     - n/a
+     - n/a
+     - top-clock-tree.rst
+   * - cts-2
+     - 8fe2995
+     - conv_engine
+     - clock tree
+     - -32.1
+     - -110
+     - +15.0
+     - n/a
+     - n/a
+     - n/a
+     - top-clock-tree.rst
+   * - route-1
+     - 8fe2995
+     - conv_engine
+     - final; GDS merge failed
+     - +15.2
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 6,537 (48,098 cells)
+     - top-route.rst
+   * - route-2
+     - 8fe2995
+     - conv_engine
+     - detailed route failed
+     - +43.0 (global route)
+     - 0
+     - +10.0
+     - 0
+     - 6,424 markers
+     - n/a
+     - top-route.rst
+   * - route-3
+     - 8fe2995
+     - conv_engine
+     - GDS, whole sign-off (so_top)
+     - +11.6 (sign-off +8.7)
+     - 0
+     - +5.2 (sign-off +4.4 at FF; shift removal -54.5)
+     - 0
+     - 0
+     - 6,447 (48,446 cells)
+     - top-route.rst
+   * - route-3 + shift ECO
+     - 8fe2995
+     - conv_engine
+     - GDS, quick sign-off
+     - +8.7
+     - 0
+     - +4.4 (shift +13.4)
+     - 0
+     - 0
+     - 6,447
+     - top-route.rst
