@@ -357,7 +357,12 @@ Top outline              ~370 x 226    1.6:1, spine and four partitions
 =======================  ============  ====================================
 
 The floorplan, the power grid and the IR budget are derived in
-doc/floorplan.rst. The outline of each level is fixed at RTL freeze.
+doc/floorplan.rst. The RTL is frozen at commit e2f928a, and with it the
+outlines. The partition's core is 149.256 x 120.960 um (die 153.576 x
+125.280 um), which puts its synthesized scan netlist at 54% of the placeable
+rows. The top's die is 424.440 x 265.680 um (1.598:1), set by the partition,
+the 113 um spine and the channel between partitions. Later RTL changes need
+a reason from a report, a review or a failing test.
 
 Power and static drop
 ---------------------

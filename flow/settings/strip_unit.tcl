@@ -12,7 +12,9 @@ set spine_width 113.0
 set partition_channel 10.0
 set top_margin 2.16
 set core_margin 2.16
-set frozen_core_size {}
+# Outline frozen with the RTL at e2f928a: 54% of the placeable rows of that
+# netlist, and the top at 1.6:1
+set frozen_core_size {149.256 120.960}
 set line_buffer_master fakeram_256x64
 set tile_store_master fakeregfile_32x46
 set pin_channel 10.0
