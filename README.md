@@ -8,36 +8,39 @@ writes only the last layer back to DRAM. The design targets ASAP7 at
 times, and the top `conv_engine` with the weights, a 128-bit AXI4 master,
 an APB register port and the group sequencer.
 
-![conv_engine after placement](doc/images/conv_engine_placed.png)
+![conv_engine, routed](doc/images/conv_engine_routed.png)
 
-*conv_engine after detailed placement (run place-1 of conv_engine): the four
-partitions (blue), the spine with the eight weight macros, and the AXI and
-APB logic at the north end.*
+*conv_engine routed (run route-3 of conv_engine): the four partitions
+(blue, the west pair mirrored), the spine with the eight weight macros, the
+AXI and APB logic at the north end. The partition alone is in
+doc/images/strip_unit_routed.png.*
 
 ## Status
 
-**Not signed off.** Both levels are placed on their designed floorplans at
-943 ps with scan; clock trees, routing, GDS and the whole sign-off are still
-open, and every open item stands in `signoff/pending`. Figures below come
-from commit 60e7adb unless the table says otherwise.
+**Not signed off.** Both levels are routed to GDS and have had a whole
+sign-off run; every miss stands in `signoff/pending`. The RTL and the
+outlines are frozen at commit e2f928a. Figures come from the runs named in
+the table (runs/README.rst), made on the flow of commit 8fe2995 and the
+frozen RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, partition, placed (ideal clocks) | WNS >= 0 at 943 ps, SS | +24 ps, TNS 0 | place-3 of strip_unit |
-| Clock, top, placed (ideal clocks) | WNS >= 0 at 943 ps, SS | +14 ps, TNS 0 | place-1 of conv_engine |
+| Clock 1.06 GHz, partition, SS, extracted | setup and hold >= 0 | setup +43.6 ps, hold +6.5 ps | route-3 of strip_unit, whole sign-off |
+| Clock 1.06 GHz, top, SS, extracted | setup and hold >= 0 | setup +8.7 ps, hold +4.4 ps; shift removal -54.5 ps (fixed in the SDC, not re-run) | route-3 of conv_engine, whole sign-off |
+| Flat timing across both levels | setup and hold >= 0 | not run on the routed data yet | scripts/flat_timing.py |
 | Cycles per tile | at most 256 | 256.00 | bench `test=workload` |
-| Partition cells | 26,000 planned | 34,218 | synth-1 of strip_unit |
-| Top cells (own logic) | 15,000 planned | 19,182 | synth-2 of conv_engine |
+| Partition cells | 26,000 planned | 34,218 synthesized, 38,797 routed | synth-1, route-3 of strip_unit |
+| Top cells (own logic) | 15,000 planned | 19,182 synthesized, 48,446 routed (about 9,000 hold buffers) | synth-2, route-3 of conv_engine |
 | `LANES` | 8 to 32 | 16 | runs/sizing.rst |
-| Partition utilization at floorplan | 54% of placeable rows | 53.9% (55.7% placed) | place-3 of strip_unit |
-| Partition outline | fixed at RTL freeze | 153.6 x 125.3 um (not frozen) | place-3 of strip_unit |
-| Top outline | about 1.6:1 | 424.4 x 265.7 um (1.598:1) | place-1 of conv_engine |
-| SLVT share of cells | at most 28% | 2.8% partition, 4.2% top (placed) | scripts/slvt_share.py |
-| Idle standard-cell power | at most 15% of full load | 2.6%, estimate without clock tree | scripts/idle_power.py |
-| Static IR drop | 1.0% partition, 2.0% top | 1.05% and 1.69%, estimates | flow's IR estimate |
+| Partition utilization at floorplan | 54% of placeable rows | 53.9% | place-3 of strip_unit |
+| Partition outline | fixed at RTL freeze | die 153.576 x 125.280 um | frozen at e2f928a |
+| Top outline | about 1.6:1 | die 424.440 x 265.680 um (1.598:1) | frozen at e2f928a |
+| SLVT share of cells | at most 28% | 3.6% partition (routed) | scripts/slvt_share.py |
+| Idle standard-cell power | at most 15% of full load | 2.6%, estimate before the clock tree | scripts/idle_power.py, placed |
+| Static IR drop, partition | 1.0% | VDD 1.50%, VSS 1.31% (miss) | route-3 of strip_unit, whole sign-off |
+| Static IR drop, top | 2.0% | VDD 0.99%, VSS 1.03%, without the partitions' load (open) | route-3 of conv_engine, whole sign-off |
+| DRC, LVS, routing, antennas | sign-off | pass at both levels | whole sign-off of both levels |
 | Channels between partitions | at most 12 um | 10.5 um | floorplan check |
-| Routing, hold, DRC, LVS, antennas | sign-off | not run yet | |
-| Flat timing with parasitics | sign-off | not run on routed data yet | scripts/flat_timing.py |
 | Late change (rounding ECO) | at most 3% of instances | not started | |
 
 ## Test
