@@ -112,6 +112,33 @@ parasitics from the placement into ``build/targets/placed/``. With
 ``--estimated`` the clocks stay ideal, because there is no clock tree yet,
 and the report says so in its first line.
 
+Results on the routed databases
+-------------------------------
+
+These figures come from both levels' final netlists and the parasitics that
+their whole sign-off runs extracted.
+
+=======================================  ===========  =======  ====================================
+Measure                                  Figure       Result   Note
+=======================================  ===========  =======  ====================================
+SLVT, ``strip_unit`` routed              3.56%        pass     ``final.def``
+Idle power, whole engine                 3.54%        pass     estimate: 5.7% of pins take
+                                                               simulated activity
+Flat setup, worst of four                +21.5 ps     pass     W skid buffer of the AXI master
+Flat hold, worst of four                 +4.4 ps      pass     fast corner
+=======================================  ===========  =======  ====================================
+
+==========  ===========  =======  ======
+Part        Workload mW  Idle mW  Idle %
+==========  ===========  =======  ======
+Top         15.83        4.22     26.68
+Partitions  111.47       0.29     0.26
+Engine      127.30       4.51     3.54
+==========  ===========  =======  ======
+
+The routed figures include the clock trees. The top still idles at about a
+quarter of its busy power, in the registers that no gate stops.
+
 Results on the placed databases
 -------------------------------
 

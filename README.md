@@ -27,7 +27,7 @@ frozen RTL.
 |---|---|---|---|
 | Clock 1.06 GHz, partition, SS, extracted | setup and hold >= 0 | setup +43.6 ps, hold +6.5 ps | route-3 of strip_unit, whole sign-off |
 | Clock 1.06 GHz, top, SS, extracted | setup and hold >= 0 | setup +8.7 ps, hold +4.4 ps; shift removal -54.5 ps (fixed in the SDC, not re-run) | route-3 of conv_engine, whole sign-off |
-| Flat timing across both levels | setup and hold >= 0 | not run on the routed data yet | scripts/flat_timing.py |
+| Flat timing across both levels, extracted | setup and hold >= 0 | setup +21.5 ps, hold +4.4 ps, both modes, SS and FF | runs/flat-1.rst |
 | Cycles per tile | at most 256 | 256.00 | bench `test=workload` |
 | Partition cells | 26,000 planned | 34,218 synthesized, 38,797 routed | synth-1, route-3 of strip_unit |
 | Top cells (own logic) | 15,000 planned | 19,182 synthesized, 48,446 routed (about 9,000 hold buffers) | synth-2, route-3 of conv_engine |
@@ -36,7 +36,7 @@ frozen RTL.
 | Partition outline | fixed at RTL freeze | die 153.576 x 125.280 um | frozen at e2f928a |
 | Top outline | about 1.6:1 | die 424.440 x 265.680 um (1.598:1) | frozen at e2f928a |
 | SLVT share of cells | at most 28% | 3.6% partition (routed) | scripts/slvt_share.py |
-| Idle standard-cell power | at most 15% of full load | 2.6%, estimate before the clock tree | scripts/idle_power.py, placed |
+| Idle standard-cell power | at most 15% of full load | 3.5% (estimate: 5.7% of pins from simulation) | scripts/idle_power.py on the routed netlists |
 | Static IR drop, partition | 1.0% | VDD 1.50%, VSS 1.31% (miss) | route-3 of strip_unit, whole sign-off |
 | Static IR drop, top | 2.0% | VDD 0.99%, VSS 1.03%, without the partitions' load (open) | route-3 of conv_engine, whole sign-off |
 | DRC, LVS, routing, antennas | sign-off | pass at both levels | whole sign-off of both levels |
