@@ -122,6 +122,7 @@ their whole sign-off runs extracted.
 Measure                                  Figure       Result   Note
 =======================================  ===========  =======  ====================================
 SLVT, ``strip_unit`` routed              3.56%        pass     ``final.def``
+SLVT, ``conv_engine`` routed             9.75%        pass     ``final.def``; hold repair
 Idle power, whole engine                 3.54%        pass     estimate: 5.7% of pins take
                                                                simulated activity
 Flat setup, worst of four                +21.5 ps     pass     W skid buffer of the AXI master

@@ -35,7 +35,7 @@ frozen RTL.
 | Partition utilization at floorplan | 54% of placeable rows | 53.9% | place-3 of strip_unit |
 | Partition outline | fixed at RTL freeze | die 153.576 x 125.280 um | frozen at e2f928a |
 | Top outline | about 1.6:1 | die 424.440 x 265.680 um (1.598:1) | frozen at e2f928a |
-| SLVT share of cells | at most 28% | 3.6% partition (routed) | scripts/slvt_share.py |
+| SLVT share of cells | at most 28% | 3.6% partition, 9.8% top (routed) | scripts/slvt_share.py |
 | Idle standard-cell power | at most 15% of full load | 3.5% (estimate: 5.7% of pins from simulation) | scripts/idle_power.py on the routed netlists |
 | Static IR drop, partition | 1.0% | VDD 1.50%, VSS 1.31% (miss) | route-3 of strip_unit, whole sign-off |
 | Static IR drop, top | 2.0% | VDD 0.99%, VSS 1.03%, without the partitions' load (open) | route-3 of conv_engine, whole sign-off |
