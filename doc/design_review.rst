@@ -161,4 +161,6 @@ Second review
      - medium
      - The top's sign-off configuration loads each partition with its full
        workload power, macros included, at its supply pins.
-     - not built yet: the first full sign-off of the top
+     - whole sign-off of the top: with each partition drawing its own
+       run's 95.5 mW the top drops 2.47% (VDD) and 2.23% (VSS) against
+       2.0%, listed as open; without that load it had read 0.99%
