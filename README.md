@@ -18,7 +18,10 @@ doc/images/strip_unit_routed.png.*
 ## Status
 
 **Not signed off.** Both levels are routed to GDS and have had a whole
-sign-off run; every miss stands in `signoff/pending`. The RTL and the
+sign-off run. Every check passes at the partition but the static drop; the
+top also misses its static drop once the partitions' power is loaded, and
+its gate-level runs fail from one random start on a partition assertion.
+Every miss stands in `signoff/pending`. The RTL and the
 outlines are frozen at commit e2f928a. Figures come from the runs named in
 the table (runs/README.rst), made on the flow of commit 8fe2995 and the
 frozen RTL.
@@ -26,7 +29,7 @@ frozen RTL.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock 1.06 GHz, partition, SS, extracted | setup and hold >= 0 | setup +43.6 ps, hold +6.5 ps | route-3 of strip_unit, whole sign-off |
-| Clock 1.06 GHz, top, SS, extracted | setup and hold >= 0 | setup +8.7 ps, hold +4.4 ps; shift removal -54.5 ps (fixed in the SDC, not re-run) | route-3 of conv_engine, whole sign-off |
+| Clock 1.06 GHz, top, SS, extracted | setup and hold >= 0 | setup +8.7 ps, hold +4.4 ps, both modes | route-3 of conv_engine, whole sign-off |
 | Flat timing across both levels, extracted | setup and hold >= 0 | setup +21.5 ps, hold +4.4 ps, both modes, SS and FF | runs/flat-1.rst |
 | Cycles per tile | at most 256 | 256.00 | bench `test=workload` |
 | Partition cells | 26,000 planned | 34,218 synthesized, 38,797 routed | synth-1, route-3 of strip_unit |
@@ -38,7 +41,7 @@ frozen RTL.
 | SLVT share of cells | at most 28% | 3.6% partition, 9.8% top (routed) | scripts/slvt_share.py |
 | Idle standard-cell power | at most 15% of full load | 3.5% (estimate: 5.7% of pins from simulation) | scripts/idle_power.py on the routed netlists |
 | Static IR drop, partition | 1.0% | VDD 1.50%, VSS 1.31% (miss) | route-3 of strip_unit, whole sign-off |
-| Static IR drop, top | 2.0% | VDD 0.99%, VSS 1.03%, without the partitions' load (open) | route-3 of conv_engine, whole sign-off |
+| Static IR drop, top | 2.0% | VDD 2.47%, VSS 2.23% with the partitions' load (miss) | route-3 of conv_engine, whole sign-off |
 | DRC, LVS, routing, antennas | sign-off | pass at both levels | whole sign-off of both levels |
 | Channels between partitions | at most 12 um | 10.5 um | floorplan check |
 | Late change (rounding ECO) | at most 3% of instances | not started | |
