@@ -24,7 +24,9 @@ its gate-level runs fail from one random start on a partition assertion.
 Every miss stands in `signoff/pending`. The RTL and the
 outlines are frozen at commit e2f928a. Figures come from the runs named in
 the table (runs/README.rst), made on the flow of commit 8fe2995 and the
-frozen RTL.
+frozen RTL. The routed databases were built stage by stage; `make signoff`
+has not yet been run end to end from a clean checkout, and the top's own
+LEF and Liberty views are not built yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,7 +44,7 @@ frozen RTL.
 | Idle standard-cell power | at most 15% of full load | 3.5% (estimate: 5.7% of pins from simulation) | scripts/idle_power.py on the routed netlists |
 | Static IR drop, partition | 1.0% | VDD 1.50%, VSS 1.31% (miss) | route-3 of strip_unit, whole sign-off |
 | Static IR drop, top | 2.0% | VDD 2.47%, VSS 2.23% with the partitions' load (miss) | route-3 of conv_engine, whole sign-off |
-| DRC, LVS, routing, antennas | sign-off | pass at both levels | whole sign-off of both levels |
+| DRC, LVS, routing | sign-off | pass at both levels (antennas not judged: the kit has no antenna rules) | whole sign-off of both levels |
 | Channels between partitions | at most 12 um | 10.5 um | floorplan check |
 | Late change (rounding ECO) | at most 3% of instances | not started | |
 
