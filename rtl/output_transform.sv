@@ -228,12 +228,18 @@ module output_transform (
   assign out_valid      = leaving_q && to_output;
   assign out_channels   = tile_pixel_q[leave_index_q];
 
-  // Assertions act only after the registered reset has been low once: a
-  // netlist that powers up at random holds garbage until then.
-  logic assertions_armed = 1'b0;
+  // Assertions wait for a reset of eight cycles. A netlist that powers up at
+  // random can pass up to four low cycles down the reset pipeline before the
+  // real reset arrives, and the top's outputs are still garbage after them.
+  logic [7:0] reset_history = 8'hff;
+  logic       assertions_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    reset_history <= {reset_history[6:0], reset_n};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_history == 8'h00) begin
       assertions_armed <= 1'b1;
     end
   end
