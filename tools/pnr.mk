@@ -9,11 +9,14 @@ PNR_LEVELS := strip_unit conv_engine
 
 PNR_COMMON := $(call content,flow/load.tcl flow/common.tcl)
 
+# Tool settings of a level, sourced by every stage after the design is read
+PNR_HOOK_conv_engine := tools/pnr_hook_conv_engine.tcl
+
 # One laypnr session per stage: $(1) level, $(2) script, $(3) input database
 # or empty for the netlist, $(4) output database, $(5) corner if not slow
 define pnr_stage
 	@mkdir -p $(PNR_BUILD)/$(1)
-	env LEVEL=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) THREADS=$(PNR_THREADS) CORNER=$(5) \
+	env LEVEL=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) THREADS=$(PNR_THREADS) CORNER=$(5) PNR_HOOK=$(PNR_HOOK_$(1)) \
 	  NETLIST=$(PNR_NETLIST_$(1)) SDC=$(PNR_SDC_$(1)) IN_DB=$(3) OUT_DB=$(4) \
 	  $(LAYPNR) -exit $(2) > $(basename $(4))$(if $(5),_$(5)).log 2>&1 \
 	  || { tail -n 30 $(basename $(4))$(if $(5),_$(5)).log; exit 1; }
@@ -22,7 +25,7 @@ endef
 define pnr_level
 PNR_NETLIST_$(1) ?= build/$(1)/synth.v
 PNR_SDC_$(1) ?= constraints/$(1).func.sdc
-PNR_SETTINGS_$(1) := $(PNR_COMMON) $$(call content,flow/settings/$(1).tcl $$(PNR_SDC_$(1)))
+PNR_SETTINGS_$(1) := $(PNR_COMMON) $$(call content,flow/settings/$(1).tcl $$(PNR_SDC_$(1)) $$(PNR_HOOK_$(1)))
 
 $(PNR_BUILD)/$(1)/2_floorplan.odb: $$(PNR_NETLIST_$(1)) $(call content,flow/$(1)/floorplan.tcl) $$(PNR_SETTINGS_$(1)) $$(PNR_BLOCKS_$(1))
 	$$(call pnr_stage,$(1),flow/$(1)/floorplan.tcl,,$$@)
@@ -75,25 +78,33 @@ PNR_BLOCKS_conv_engine := $(PNR_BUILD)/strip_unit/strip_unit.lef $(PNR_BUILD)/st
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 
 
-$(PNR_BUILD)/strip_unit/strip_unit.lef $(PNR_BUILD)/strip_unit/strip_unit_slow.lib &: $(PNR_BUILD)/strip_unit/final.odb $(call content,flow/abstract.tcl) $(PNR_SETTINGS_strip_unit)
-	$(call pnr_stage,strip_unit,flow/abstract.tcl,$<,$(PNR_BUILD)/strip_unit/strip_unit.lef)
+# Hand-off views of a routed level: the abstract with the slow corner's
+# timing view, then the typical and fast views, each in a session of its own
+define pnr_views
+$(PNR_BUILD)/$(1)/$(1).lef $(PNR_BUILD)/$(1)/$(1)_slow.lib &: $(PNR_BUILD)/$(1)/final.odb $(call content,flow/abstract.tcl) $$(PNR_SETTINGS_$(1))
+	$$(call pnr_stage,$(1),flow/abstract.tcl,$$<,$(PNR_BUILD)/$(1)/$(1).lef)
 
-$(PNR_BUILD)/strip_unit/strip_unit_%.lib: $(PNR_BUILD)/strip_unit/final.odb $(call content,flow/abstract.tcl) $(PNR_SETTINGS_strip_unit)
-	$(call pnr_stage,strip_unit,flow/abstract.tcl,$<,$(PNR_BUILD)/strip_unit/strip_unit.lef,$*)
+$(PNR_BUILD)/$(1)/$(1)_%.lib: $(PNR_BUILD)/$(1)/final.odb $(call content,flow/abstract.tcl) $$(PNR_SETTINGS_$(1))
+	$$(call pnr_stage,$(1),flow/abstract.tcl,$$<,$(PNR_BUILD)/$(1)/$(1).lef,$$*)
 
-abstract-strip_unit: $(PNR_BUILD)/strip_unit/strip_unit.lef
-abstract-strip_unit: $(PNR_BUILD)/strip_unit/strip_unit_typical.lib $(PNR_BUILD)/strip_unit/strip_unit_fast.lib
+abstract-$(1): $(PNR_BUILD)/$(1)/$(1).lef
+abstract-$(1): $(PNR_BUILD)/$(1)/$(1)_typical.lib $(PNR_BUILD)/$(1)/$(1)_fast.lib
+
+.PHONY: abstract-$(1)
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_views,$(level))))
 
 pnr: $(PNR_LEVELS:%=pnr-%)
 
-.PHONY: pnr abstract-strip_unit
+.PHONY: pnr
 
 # Clock tree, routing and the final layout, from the placed level on.
 # These stages load the slow and the fast corner together.
 PNR_LATE := $(call content,flow/load_corners.tcl flow/common.tcl flow/pin_channels.tcl)
 
 define pnr_late_level
-PNR_LATE_SETTINGS_$(1) := $(PNR_LATE) $$(call content,flow/settings/$(1).tcl $$(PNR_SDC_$(1))) $$(PNR_LATE_BLOCKS_$(1))
+PNR_LATE_SETTINGS_$(1) := $(PNR_LATE) $$(call content,flow/settings/$(1).tcl $$(PNR_SDC_$(1)) $$(PNR_HOOK_$(1))) $$(PNR_LATE_BLOCKS_$(1))
 
 $(PNR_BUILD)/$(1)/6_cts.odb: $(PNR_BUILD)/$(1)/5_dpl.odb $(call content,flow/clock_tree.tcl) $$(PNR_LATE_SETTINGS_$(1))
 	$$(call pnr_stage,$(1),flow/clock_tree.tcl,$$<,$$@)
@@ -114,7 +125,7 @@ $(PNR_BUILD)/$(1)/9_eco.odb: $(PNR_BUILD)/$(1)/8_route.odb $(call content,flow/e
 
 # A second ECO pass under the shift mode's SDC, where it has checks of its own
 $(PNR_BUILD)/$(1)/9_eco_shift.odb: $(PNR_BUILD)/$(1)/9_eco.odb $(call content,flow/eco.tcl) $$(PNR_LATE_SETTINGS_$(1)) $(call content,constraints/$(1).shift.sdc)
-	env LEVEL=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) THREADS=$(PNR_THREADS) SDC=constraints/$(1).shift.sdc ECO_MODE=shift \
+	env LEVEL=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) THREADS=$(PNR_THREADS) SDC=constraints/$(1).shift.sdc ECO_MODE=shift PNR_HOOK=$(PNR_HOOK_$(1)) \
 	  IN_DB=$$< OUT_DB=$$@ $(LAYPNR) -exit flow/eco.tcl > $(PNR_BUILD)/$(1)/9_eco_shift.log 2>&1 \
 	  || { tail -n 30 $(PNR_BUILD)/$(1)/9_eco_shift.log; exit 1; }
 	@sed -n '/^worst slack/p; /^tns/p' $(PNR_BUILD)/$(1)/9_eco_shift.rpt

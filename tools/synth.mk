@@ -13,3 +13,6 @@ build/%/synth.done: $(call content,tools/synth.tcl $(RTL_SOURCES)) build/content
 	@touch $@
 
 build/%/synth.v: build/%/synth.done ;
+
+# The stamp is kept, or the next call would synthesize again
+.PRECIOUS: build/%/synth.done
