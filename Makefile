@@ -69,7 +69,18 @@ ci:
 # the project's own target checks. A failing partition does not stop the
 # top's run, whose report is wanted too.
 signoff:
-	$(MAKE) -k signoff-strip_unit signoff-conv_engine targets
+	$(MAKE) -k signoff-strip_unit signoff-conv_engine views targets
+
+# Hand-off views of both levels: GDS, abstract, a timing view per corner,
+# netlist and parasitics (the SDC is constraints/LEVEL.MODE.sdc)
+views: $(LEVELS:%=final-%) $(LEVELS:%=abstract-%)
+
+# Sign-off's supply feed points follow each level's routed supply pins
+signoff/strip_unit.sources.toml: build/strip_unit/final.def scripts/supply_sources.py flow/settings/conv_engine.tcl
+	python3 scripts/supply_sources.py landing $< $@
+
+signoff/conv_engine.sources.toml: build/conv_engine/final.def scripts/supply_sources.py flow/settings/conv_engine.tcl
+	python3 scripts/supply_sources.py bumps $< $@
 
 # Own target checks: SLVT share of each level, scan shift through every
 # chain, the four-state reset check, flat timing, idle power
@@ -82,7 +93,7 @@ $(LEVELS:%=slvt-placed-%): slvt-placed-%: build/%/5_dpl.def
 targets:
 	$(MAKE) -k slvt-strip_unit slvt-conv_engine scan-shift scan-shift-through reset-xcheck flat-timing idle-power
 
-$(LEVELS:%=signoff-%): signoff-%: build/%/synth.v final-%
+$(LEVELS:%=signoff-%): signoff-%: build/%/synth.v final-% signoff/%.sources.toml
 	signoff run signoff/$*.toml --out build/signoff_$*
 
 signoff-conv_engine: abstract-strip_unit
@@ -90,6 +101,6 @@ signoff-conv_engine: abstract-strip_unit
 clean:
 	rm -rf $(LEVELS:%=build/%) build/signoff_*
 
-.PHONY: FORCE synth equiv validate ci signoff targets clean early-place-strip_unit
+.PHONY: FORCE synth equiv validate ci signoff views targets clean early-place-strip_unit
 .PHONY: $(LEVELS:%=slvt-%) $(LEVELS:%=slvt-placed-%)
 .PHONY: $(LEVELS:%=synth-%) $(LEVELS:%=bench-%) $(LEVELS:%=early-%) $(LEVELS:%=signoff-%)

@@ -49,42 +49,70 @@ proc strap_boxes {net layer} {
   return $result
 }
 
-set sources $build_dir/ir_sources.csv
-set file [open $sources w]
-set count 0
+foreach net {VDD VSS} {
+  set sources($net) $build_dir/ir_sources_$net.csv
+  set file($net) [open $sources($net) w]
+  set count($net) 0
+}
+set supply_volts(VDD) $ir_supply
+set supply_volts(VSS) 0.0
 if {$ir_source_kind eq "landing"} {
-  # The top's M7 straps cross our horizontal M6 straps every landing pitch
-  foreach strap [strap_boxes [$block findNet VDD] M6] {
-    lassign $strap x1 y1 x2 y2
-    for {set x [expr {$x1 + $ir_source_offset}]} {$x < $x2} {set x [expr {$x + $ir_source_pitch}]} {
-      puts $file [format "%.3f, %.3f, 0.5, %.3f" $x [expr {($y1 + $y2) / 2.0}] $ir_supply]
-      incr count
+  # The top's M7 lattice lands on our M6 straps, VDD on each lattice line
+  # and VSS on either side of it
+  set top [interp create]
+  $top eval source flow/settings/conv_engine.tcl
+  set pitch [$top eval set part_m7_pitch]
+  set first [$top eval set part_m7_lattice]
+  set side [$top eval set part_m7_side]
+  interp delete $top
+  foreach net {VDD VSS} offsets {{0.0} {-1 1}} {
+    set spots {}
+    foreach offset $offsets {
+      for {set x $first} {$x < double([[$block getDieArea] xMax]) / $dbu} {set x [expr {$x + $pitch}]} {
+        lappend spots [expr {$x + $offset * ($net eq "VSS" ? $side : 0.0)}]
+      }
+    }
+    set feed($net) $spots
+  }
+  foreach net {VDD VSS} {
+    foreach strap [strap_boxes [$block findNet $net] M6] {
+      lassign $strap x1 y1 x2 y2
+      foreach x $feed($net) {
+        if {$x > $x1 && $x < $x2} {
+          puts $file($net) [format "%.3f, %.3f, 0.5, %.3f" $x [expr {($y1 + $y2) / 2.0}] $supply_volts($net)]
+          incr count($net)
+        }
+      }
     }
   }
 } else {
   # Bumps sit on the M9 straps, each rail every bump pitch both ways, and
   # the points are spread along the strap under each pad.
   set die [$block getDieArea]
+  set die_x [expr {double([$die xMax]) / $dbu}]
   set die_y [expr {double([$die yMax]) / $dbu}]
-  set half [expr {$ir_pad / 2.0}]
-  set straps [lsort -real -index 0 [strap_boxes [$block findNet VDD] M9]]
-  set previous_x -1e9
-  foreach strap $straps {
-    lassign $strap x1 y1 x2 y2
-    set x [expr {($x1 + $x2) / 2.0}]
-    if {$x - $previous_x < $ir_source_pitch - 1.0} {
-      continue
-    }
-    set previous_x $x
-    for {set bump_y $ir_source_offset} {$bump_y < $die_y} {set bump_y [expr {$bump_y + $ir_source_pitch}]} {
-      for {set y [expr {max($y1, $bump_y - $half)}]} {$y <= min($y2, $bump_y + $half)} {set y [expr {$y + 2.0}]} {
-        puts $file [format "%.3f, %.3f, 0.5, %.3f" $x $y $ir_supply]
-        incr count
+  set half [expr {$bump_pad / 2.0}]
+  foreach net {VDD VSS} origin [list $bump_vdd_origin $bump_vss_origin] {
+    lassign $origin x0 y0
+    foreach strap [strap_boxes [$block findNet $net] M9] {
+      lassign $strap x1 y1 x2 y2
+      set x [expr {($x1 + $x2) / 2.0}]
+      for {set bump_x $x0} {$bump_x < $die_x} {set bump_x [expr {$bump_x + $bump_pitch}]} {
+        if {abs($x - $bump_x) > $half} {
+          continue
+        }
+        for {set bump_y $y0} {$bump_y < $die_y} {set bump_y [expr {$bump_y + $bump_pitch}]} {
+          for {set y [expr {max($y1, $bump_y - $half)}]} {$y <= min($y2, $bump_y + $half)} {set y [expr {$y + 1.0}]} {
+            puts $file($net) [format "%.3f, %.3f, 0.5, %.3f" $x $y $supply_volts($net)]
+            incr count($net)
+          }
+        }
       }
     }
   }
 }
-close $file
-puts "ir: $count source points"
-
-analyze_power_grid -net VDD -vsrc $sources -voltage_file $build_dir/ir_voltage.csv
+foreach net {VDD VSS} {
+  close $file($net)
+  puts "ir: $net $count($net) source points"
+  analyze_power_grid -net $net -vsrc $sources($net) -voltage_file $build_dir/ir_voltage_$net.csv
+}

@@ -45,6 +45,11 @@ foreach corner $corners {
 
 read_db $::env(IN_DB)
 source $platform/setRC.tcl
+
+# Settings of the place-and-route tool for this level, kept apart
+if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+  source $::env(PNR_HOOK)
+}
 set_dont_use $dont_use_cells
 
 # The kit's delay cells are barred by name with the other small cells.  The

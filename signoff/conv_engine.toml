@@ -1,5 +1,5 @@
 # conv_engine sign-off: the top, with its four strip_unit partitions
-include = "signoff/conv_engine.limits.toml"
+include = ["signoff/conv_engine.limits.toml", "signoff/conv_engine.sources.toml"]
 design = "designs/conv_engine.json"
 
 [files]

@@ -1,5 +1,5 @@
 # strip_unit sign-off: the hardened partition, placed four times at the top
-include = "signoff/strip_unit.limits.toml"
+include = ["signoff/strip_unit.limits.toml", "signoff/strip_unit.sources.toml"]
 design = "designs/strip_unit.json"
 
 [files]

@@ -38,7 +38,9 @@ add_pdn_connect -grid weights -layers {M5 M6}
 define_pdn_grid -name partitions -macro -cells $partition_master \
   -halo [list $partition_halo $partition_halo $partition_halo $partition_halo] \
   -voltage_domains CORE
-add_pdn_stripe -grid partitions -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid partitions -layer M7 -width $part_m7_centre_width -pitch $part_m7_pitch -offset $part_m7_lattice -nets {VDD}
+add_pdn_stripe -grid partitions -layer M7 -width $m7_width -pitch $part_m7_pitch -offset [expr {$part_m7_lattice - $part_m7_side}] -nets {VSS}
+add_pdn_stripe -grid partitions -layer M7 -width $m7_width -pitch $part_m7_pitch -offset [expr {$part_m7_lattice + $part_m7_side}] -nets {VSS}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid partitions -layers {M7 M8}
 

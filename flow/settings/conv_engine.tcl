@@ -46,17 +46,26 @@ set m7_width 0.544
 set m7_spacing 0.096
 set m7_pitch 10.8
 set m7_offset 2.0
-set m8_width 1.6
-set m8_spacing 1.0
-set m8_pitch 10.0
-set m8_offset 4.0
-set m9_width 1.6
-set m9_spacing 1.0
-set m9_pitch 10.0
-set m9_offset 4.0
+# M8 and M9 stay below the 1 um width at which the spacing rule doubles
+set m8_width 0.96
+set m8_spacing 0.5
+set m8_pitch 2.92
+set m8_offset 1.0
+set m9_width 0.96
+set m9_spacing 0.5
+set m9_pitch 2.92
+set m9_offset 1.0
 set macro_grid_halo 0.54
 set macro_strap_offset 1.0
 set macro_strap_pitch 2.16
+# M7 over a partition: a lattice centred on the partition with one pitch
+# between its centre and the tile-store column, so that both orientations
+# land on the same points.  VDD is one wide strap on each lattice line, VSS
+# a strap each side.
+set part_m7_pitch 9.771
+set part_m7_lattice 8.391
+set part_m7_centre_width 1.184
+set part_m7_side 1.2
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set supply_pin_layer M9
@@ -111,8 +120,13 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 set ir_supply 0.7
 set ir_activity 0.2
 set ir_clock_gate_power 0.05
-set ir_macro_power {fakeram_256x128 5.0 strip_unit 48.0}
+# Sign-off loads a macro with its Liberty power plus the specification's
+# figure, and a partition with its own run's power
+set ir_macro_power {fakeram_256x128 8.0 strip_unit 95.5}
 set ir_source_kind bumps
-set ir_source_pitch 40.0
-set ir_source_offset 20.0
-set ir_pad 16.0
+# Bumps: each rail on a 40 um pitch, VDD and VSS in alternate rows of the
+# same columns, which pass 6.7 um from each partition's centre line.
+set bump_pitch 40.0
+set bump_pad 16.0
+set bump_vdd_origin {32.22 12.84}
+set bump_vss_origin {32.22 32.84}

@@ -46,12 +46,16 @@ set m5_pitch 5.4
 set m5_offset 0.3
 set m6_width 0.288
 set m6_spacing 0.096
-set m6_pitch 5.4
+set m6_pitch 2.7
 set m6_offset 0.513
 set supply_pin_layer M6
 set macro_grid_halo 1.08
 set macro_strap_offset 1.0
 set macro_strap_pitch 2.16
+# Each register file draws about 7 mW in sign-off's workload, through
+# eleven thin M4 bars, so it gets M5 straps at twice the density.
+set store_strap_pitch 1.08
+set store_strap_offset 0.3
 
 # Scan
 set scan_exclude {}
@@ -102,7 +106,6 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 set ir_supply 0.7
 set ir_activity 0.2
 set ir_clock_gate_power 0.05
-set ir_macro_power {fakeram_256x64 3.0 fakeregfile_32x46 1.5}
+# Sign-off loads a macro with its Liberty power plus the specification's figure
+set ir_macro_power {fakeram_256x64 6.0 fakeregfile_32x46 7.3}
 set ir_source_kind landing
-set ir_source_pitch 10.8
-set ir_source_offset 2.0

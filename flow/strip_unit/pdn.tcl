@@ -19,12 +19,19 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Macros: their supply pins are M4 bars across the whole macro, so M5
 # straps over each one join them to the M6 straps of the core grid.
-define_pdn_grid -name macros -macro -cells [join $macro_masters |] \
+define_pdn_grid -name line_buffer -macro -cells $line_buffer_master \
   -halo [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo] \
   -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_strap_pitch -offset $macro_strap_offset
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_stripe -grid line_buffer -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_strap_pitch -offset $macro_strap_offset
+add_pdn_connect -grid line_buffer -layers {M4 M5}
+add_pdn_connect -grid line_buffer -layers {M5 M6}
+
+define_pdn_grid -name tile_store -macro -cells $tile_store_master \
+  -halo [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo] \
+  -voltage_domains CORE
+add_pdn_stripe -grid tile_store -layer M5 -width $m5_width -spacing $m5_spacing -pitch $store_strap_pitch -offset $store_strap_offset
+add_pdn_connect -grid tile_store -layers {M4 M5}
+add_pdn_connect -grid tile_store -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
