@@ -55,6 +55,14 @@ $(PNR_BUILD)/$(1)/$(1).png: $(PNR_BUILD)/$(1)/5_dpl.def $(call content,flow/pict
 	  || { tail -n 20 $(PNR_BUILD)/$(1)/picture.log; exit 1; }
 	convert $(PNR_BUILD)/$(1)/$(1)_full.png -resize $(PNR_PICTURE_WIDTH)x -colors 64 $$@
 
+# The README's pictures of the routed levels
+doc/images/$(1)_routed.png: $(PNR_BUILD)/$(1)/final.def $(call content,flow/picture.tcl flow/settings/$(1).tcl)
+	env QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) DEF=$$< \
+	  PNG=$(PNR_BUILD)/$(1)/$(1)_routed_full.png \
+	  $(OPENROAD) -exit flow/picture.tcl > $(PNR_BUILD)/$(1)/picture_routed.log 2>&1 \
+	  || { tail -n 20 $(PNR_BUILD)/$(1)/picture_routed.log; exit 1; }
+	convert $(PNR_BUILD)/$(1)/$(1)_routed_full.png -resize $(PNR_PICTURE_WIDTH)x -colors 64 $$@
+
 $(PNR_BUILD)/$(1)/ir_estimate.log: $(PNR_BUILD)/$(1)/5_dpl.odb $(call content,flow/ir_estimate.tcl) $$(PNR_SETTINGS_$(1))
 	$$(call pnr_stage,$(1),flow/ir_estimate.tcl,$$<,$(PNR_BUILD)/$(1)/ir_estimate.odb)
 	@grep -E '^(ir:|Total power|Worstcase|Average IR|Percentage)' $$@
@@ -97,7 +105,9 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_views,$(level))))
 
 pnr: $(PNR_LEVELS:%=pnr-%)
 
-.PHONY: pnr
+pictures: $(PNR_LEVELS:%=doc/images/%_routed.png)
+
+.PHONY: pnr pictures
 
 # Clock tree, routing and the final layout, from the placed level on.
 # These stages load the slow and the fast corner together.
