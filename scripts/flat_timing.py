@@ -10,6 +10,7 @@ import sys
 
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
+PROCESS = {"slow": "SS", "fast": "FF"}
 FIGURES = ("setup_ps", "hold_ps", "boundary_setup_ps", "boundary_hold_ps")
 
 
@@ -20,8 +21,8 @@ def run_session(args, mode, corner):
     environment = dict(os.environ,
                        MODE=mode, CORNER=corner, ESTIMATED="1" if args.estimated else "0",
                        TOP_NETLIST=args.top_netlist, PARTITION_NETLIST=args.partition_netlist,
-                       TOP_SPEF=args.top_spef.format(corner=corner),
-                       PARTITION_SPEF=args.partition_spef.format(corner=corner),
+                       TOP_SPEF=args.top_spef.format(corner=corner, process=PROCESS[corner]),
+                       PARTITION_SPEF=args.partition_spef.format(corner=corner, process=PROCESS[corner]),
                        REPORT=report)
     command = shlex.split(args.timer) + ["scripts/flat_timing.tcl"]
     try:
@@ -48,10 +49,10 @@ def main():
     parser.add_argument("--timer", required=True, help="command that runs an OpenROAD Tcl script")
     parser.add_argument("--top-netlist", default="build/signoff_conv_engine/layout/final.v")
     parser.add_argument("--partition-netlist", default="build/signoff_strip_unit/layout/final.v")
-    parser.add_argument("--top-spef", default="build/signoff_conv_engine/parasitics/{corner}.spef",
-                        help="SPEF of the top; {corner} stands for slow or fast")
-    parser.add_argument("--partition-spef", default="build/signoff_strip_unit/parasitics/{corner}.spef",
-                        help="SPEF of the partition; {corner} stands for slow or fast")
+    parser.add_argument("--top-spef", default="build/signoff_conv_engine/parasitics/{process}.spef",
+                        help="SPEF of the top; {corner} stands for slow or fast, {process} for SS or FF")
+    parser.add_argument("--partition-spef", default="build/signoff_strip_unit/parasitics/{process}.spef",
+                        help="SPEF of the partition; {corner} stands for slow or fast, {process} for SS or FF")
     parser.add_argument("--estimated", action="store_true",
                         help="the parasitics are estimated from placement, so clocks stay ideal")
     parser.add_argument("--out", default="build/targets/flat")
