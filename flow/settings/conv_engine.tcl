@@ -60,11 +60,11 @@ set macro_strap_offset 1.0
 set macro_strap_pitch 2.16
 # M7 over a partition: a lattice centred on the partition with one pitch
 # between its centre and the tile-store column, so that both orientations
-# land on the same points.  VDD is one wide strap on each lattice line, VSS
-# a strap each side.
+# land on the same points.  VDD is one strap on each lattice line, as wide
+# as M7 may be (0.64 um), and VSS a strap each side.
 set part_m7_pitch 9.771
 set part_m7_lattice 8.391
-set part_m7_centre_width 1.184
+set part_m7_centre_width 0.64
 set part_m7_side 1.2
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
