@@ -89,8 +89,10 @@ First review
      - high
      - Bumps on a 40 um pitch per rail, M7 straps over the partitions, the
        partition's sources at the M7 landing vias.
-     - the first full sign-off: the routed partition drops 1.50% on VDD
-       and 1.31% on VSS against its 1.0% share, listed as open
+     - whole sign-off of both levels with those sources
+       (``signoff/*.sources.toml``): the partition drops 0.77% (VDD) and
+       0.65% (VSS), the top 1.27% and 1.13%; the first runs, fed over every
+       supply pin, had missed with 1.50% and 2.47%
    * - B3
      - Utilization counted pin channels that hold no tapped rows: 3,300 um2
        of cells was 66%, not 54%.
@@ -162,5 +164,5 @@ Second review
      - The top's sign-off configuration loads each partition with its full
        workload power, macros included, at its supply pins.
      - whole sign-off of the top: with each partition drawing its own
-       run's 95.5 mW the top drops 2.47% (VDD) and 2.23% (VSS) against
-       2.0%, listed as open; without that load it had read 0.99%
+       run's 95.3 mW at its supply pins the top drops 1.27% (VDD) and 1.13% (VSS) against 2.0%; without
+       that load the first grid had read 0.99%

@@ -198,24 +198,41 @@ The partition's grid ends on M6, whose straps are its supply pins. The top
 runs M7 straps across the partitions, which land on those M6 straps, and an
 M8 and M9 mesh above, fed from flip-chip bumps on M9.
 
-=======  ===========  ==========  ==========  =====================================
-Layer    Use          Width (um)  Pitch (um)  Level
-=======  ===========  ==========  ==========  =====================================
-M1, M2   rails        0.018       0.54        both
-M5       straps       0.12        5.4         both, 2.16 over the macros
-M6       straps       0.288       5.4         both, the partition's supply pins
-M7       straps       0.544       10.8        top, over the partitions too
-M8       mesh         1.6         10          top
-M9       mesh, bumps  1.6         10          top, the supply pins
-=======  ===========  ==========  ==========  =====================================
+=======  ===========  ============  ==========  ==============================================
+Layer    Use          Width (um)    Pitch (um)  Level
+=======  ===========  ============  ==========  ==============================================
+M1, M2   rails        0.018         0.54        both
+M5       straps       0.12          5.4         both; 2.16 over the line buffers and the top's
+                                                weights, 1.08 over the tile store
+M6       straps       0.288         2.7         partition, its supply pins
+M6       straps       0.288         5.4         top
+M7       straps       0.544         10.8        top, over the spine and the channels
+M7       lattice      0.64, 0.544   9.771       top, over each partition (see below)
+M8       mesh         0.96          2.92        top
+M9       mesh, bumps  0.96          2.92        top, the supply pins
+=======  ===========  ============  ==========  ==============================================
 
 The macros' supply pins are M4 bars across the whole macro, so each macro
-gets M5 straps of its own at 2.16 um, joined to the M6 straps above. M8 and
-M9 carry power alone, so their pitch costs no routing, and halving it from
-20 to 10 um took the top's estimated drop from 2.0% to 1.9% on one netlist.
-The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
-0.114 um, because the default arrays break the cut spacing rules, and M8 and
-M9 straps keep 1 um apart, which wires of their length need.
+gets M5 straps of its own, joined to the M6 straps above. A register file of
+the tile store draws about 7 mW in sign-off's workload through eleven bars
+0.096 um wide, so its straps are twice as dense as those over the line
+buffers, and the partition's M6 straps are at 2.7 um, so that short M5
+leads from every bar to a supply pin.
+
+Over each partition the top's M7 forms a lattice centred on the partition,
+with a pitch of 9.771 um, a sixth of the distance from the partition's
+centre to the tile-store column. Each lattice line carries a 0.64 um VDD
+strap and a VSS strap of 0.544 um 1.2 um to each side. The lattice is the
+same seen from a mirrored partition, so the west pair and the east pair
+land on the same points, and it puts a landing right above the tile store.
+Sign-off draws each partition's current on its M6 straps at its centre, and
+the VDD strap on the centre line takes it there without a run along M6.
+
+M8 and M9 carry power alone, so their pitch costs no routing. They stay
+below 1 um wide, because from that width on the spacing rule asks 1 um,
+and at 0.96 um with 0.5 um between them they give the most metal. The vias
+from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
+0.114 um, because the default arrays break the cut spacing rules.
 
 IR budget
 ~~~~~~~~~
@@ -225,36 +242,33 @@ levels add, so the budget is split as 1.0% in the partition and 2.0% at
 the top. Sign-off judges the drop at the typical corner (0.7 V), which makes
 7 mV for the partition and 14 mV for the top.
 
-The partition is fed where the top's M7 straps land on its M6 straps: one
-source on every VDD M6 strap each 10.8 um. The top is fed at bump sites on
-M9, each rail on a 40 um pitch both ways, with the source points spread
-along the strap under each 16 um pad.
+The partition is fed where the lattice lands on its M6 straps, the top at
+its bumps. Each rail has a bump every 40 um both ways, VDD and VSS in
+alternate rows of the same columns, which pass 6.7 um from each
+partition's centre line, and the feed points are spread along the M9
+straps under each 16 um pad. ``scripts/supply_sources.py`` writes both
+point lists from the routed layouts into ``signoff/*.sources.toml``.
 
-We estimate the drop after placement, with the clocks still ideal, cells at
-an activity of 0.2, and the macros at the specification's figures (3 mW per
-256x64, 1.5 mW per 32x46, 5 mW per 256x128). The partition counts 48 mW at
-the top. Before the tree is built a clock gate would carry the switching of
-every clock pin behind it, so the estimate gives each gate 0.05 mW instead.
+Sign-off loads each macro with its Liberty power at the workload's activity
+plus the specification's figure (3 mW per 256x64, 1.5 mW per 32x46, 5 mW per
+256x128), and each partition at the top with the power of the partition's
+own run. runs/power-grid.rst has the grids that were tried.
 
-============  ==========  =================  =============  ============
-Level         Power (mW)  Worst drop         Average drop   Budget
-============  ==========  =================  =============  ============
-strip_unit    46          7.4 mV (1.05%)     0.5 mV         7 mV (1.0%)
-conv_engine   251         11.8 mV (1.69%)    1.6 mV         14 mV (2.0%)
-============  ==========  =================  =============  ============
+============  ==========  =================  =================  ============
+Level         Power (mW)  VDD                VSS                Budget
+============  ==========  =================  =================  ============
+strip_unit    95.3        5.4 mV (0.77%)     4.6 mV (0.65%)     7 mV (1.0%)
+conv_engine   458         8.9 mV (1.27%)     7.9 mV (1.13%)     14 mV (2.0%)
+============  ==========  =================  =================  ============
 
-These are estimates. They rest on an assumed activity, on the macros'
-assumed power and on the platform's wire resistances, and the partition's
-worst point is inside a tile-store macro, whose supply metal the analysis
-joins only in part. The top's worst point is a cluster of the AXI master's
-clock gates in a side strip, level with the channel, where each gate is
-charged the assumed 0.05 mW, and it moved between 1.7% and 2.2% over the
-netlists seen so far as that cluster moved. The partition is at its
-share within 0.05 points, and the sum of both levels, 2.7%, is inside the 3%
-per rail. If sign-off finds a miss, the cheapest fixes are a second M6 strap
-pair over the tile-store column in the partition, which has no signal
-routing above it, and M5 and M6 at half pitch in the side strips at the
-top.
+The figures are sign-off's, from the whole runs of the partition's route 4
+and the top's route 6. The sum of both levels is 2.04% on VDD and 1.78% on
+VSS, inside the 3% per rail. At the top the worst points are clock leaf
+buffers at the north end of the spine; the partitions' centres drop 2.2 to
+3.2 mV on VDD and 5.0 to 5.3 mV on VSS. The flow's own estimate after
+placement (``make ir-estimate-<level>``) uses the place-and-route tool's
+solver, which joins a macro's bars to the grid differently and reads the
+partition at 1.75%.
 
 Scan
 ----
@@ -360,11 +374,9 @@ every figure:
   ``scan_out``, one clock domain each, none ending on a synchronizer's first
   stage, and every scan flop on a chain
 
-What is not done here
----------------------
+Later stages
+------------
 
-The clock tree, hold repair, routing and the abstract's fast and typical
-timing views belong to the later stages. The abstract written here has the
-slow view alone, from placement with ideal clocks, and the top's figures rest
-on it. The IR figures are estimates as described above, and the drop that
-counts is sign-off's.
+The clock trees, routing, the routed ECO passes and the hand-off views
+follow the stages above. Their settings stand in ``flow/settings/`` and the
+runs that set them are recorded in ``runs/``.

@@ -33,24 +33,24 @@ is a 4x4 window ``d`` of all 16 input channels, taken from rows ``r-1`` to
 is ``(r, x)``. Position ``p = 4i + j`` names row ``i`` and column ``j`` of a
 4x4 array.
 
-==================  ==========================================================
-Step                Definition
-==================  ==========================================================
-Input transform     ``V = Bt d B`` per channel, ``Bt = [[1,0,-1,0],[0,1,1,0],[0,-1,1,0],[0,1,0,-1]]``.
-                    ``V`` is 10 bits signed, -512 to 508.
-Weights             ``U[k][c][p]``, INT8, transformed and quantized offline
-                    (``G g Gt`` rounded by the compiler, not by the engine).
-Products            ``M[k][p] = sum over c of U[k][c][p] * V[c][p]``; each
-                    product is 18 bits, each sum is kept in 32 bits.
-Output transform    ``Y = At M A``, ``At = [[1,1,1,0],[0,1,-1,-1]]``;
-                    ``Y[0][0]`` is pixel ``(r, x)``, ``Y[0][1]`` is ``(r, x+1)``,
-                    ``Y[1][0]`` is ``(r+1, x)`` and ``Y[1][1]`` is ``(r+1, x+1)``.
-Bias                ``a = Y + bias[k]``, exact (``|Y| < 2^24``, bias 32 bits).
-Scale               ``s = a * scale[k]``, exact, ``scale`` unsigned 16 bits.
-Round               ``q = floor((s + 2^(n-1)) / 2^n)`` for shift ``n`` of 1 to
-                    63 (round half up), ``q = s`` for ``n = 0``.
-ReLU and saturate   ``out = min(max(q, 0), 127)``.
-==================  ==========================================================
+====================  ========================================================
+Step                  Definition
+====================  ========================================================
+Input transform       ``V = Bt d B`` per channel, ``Bt = [[1,0,-1,0],[0,1,1,0],[0,-1,1,0],[0,1,0,-1]]``.
+                      ``V`` is 10 bits signed, -512 to 508.
+Weights               ``U[k][c][p]``, INT8, transformed and quantized offline
+                      (``G g Gt`` rounded by the compiler, not by the engine).
+Products              ``M[k][p] = sum over c of U[k][c][p] * V[c][p]``; each
+                      product is 18 bits, each sum is kept in 32 bits.
+Output transform      ``Y = At M A``, ``At = [[1,1,1,0],[0,1,-1,-1]]``;
+                      ``Y[0][0]`` is pixel ``(r, x)``, ``Y[0][1]`` is ``(r, x+1)``,
+                      ``Y[1][0]`` is ``(r+1, x)`` and ``Y[1][1]`` is ``(r+1, x+1)``.
+Bias                  ``a = Y + bias[k]``, exact (``|Y| < 2^24``, bias 32 bits).
+Scale                 ``s = a * scale[k]``, exact, ``scale`` unsigned 16 bits.
+Round                 ``q = floor((s + 2^(n-1)) / 2^n)`` for shift ``n`` of 1 to
+                      63 (round half up), ``q = s`` for ``n = 0``.
+ReLU and saturate     ``out = min(max(q, 0), 127)``.
+====================  ========================================================
 
 ReLU is applied at every layer, so every stored activation after the first
 layer lies in 0 to 127. The rounding is kept in the module ``requantizer``
@@ -238,26 +238,26 @@ starts a round.
 Partition ``strip_unit``
 ------------------------
 
-==================  ========================================================
-Unit                Contents
-==================  ========================================================
-``line_buffer``     the eight line-buffer macros, the slot arbiter and the
-                    input FIFO
-``tile_store``      the four tile-store macros
-``input_transform`` reads the window, keeps the two columns the next tile
-                    shares, and writes sixteen rows per tile into the free half
-``product_lanes``   16 ``product_lane``: operand registers, a 10x8 signed
-                    multiplier, an 18-bit product register and the 32-bit
-                    accumulator
-``output_transform`` captures the 16 accumulators of channel ``k``, forms
-                    ``At M A``, adds the bias and calls ``requantizer``; it
-                    collects the 2x2x16 tile and writes it to the next
-                    layer's line buffer, or sends it on ``out_*`` after the
-                    group's last layer
-``requantizer``     scale, round, ReLU and saturation
-``strip_sequencer`` the band-step schedule, the per-round settings, the input
-                    ring, tile readiness and row releases
-==================  ========================================================
+====================  ========================================================
+Unit                  Contents
+====================  ========================================================
+``line_buffer``       the eight line-buffer macros, the slot arbiter and the
+                      input FIFO
+``tile_store``        the four tile-store macros
+``input_transform``   reads the window, keeps the two columns the next tile
+                      shares, and writes sixteen rows per tile into the free half
+``product_lanes``     16 ``product_lane``: operand registers, a 10x8 signed
+                      multiplier, an 18-bit product register and the 32-bit
+                      accumulator
+``output_transform``  captures the 16 accumulators of channel ``k``, forms
+                      ``At M A``, adds the bias and calls ``requantizer``; it
+                      collects the 2x2x16 tile and writes it to the next
+                      layer's line buffer, or sends it on ``out_*`` after the
+                      group's last layer
+``requantizer``       scale, round, ReLU and saturation
+``strip_sequencer``   the band-step schedule, the per-round settings, the input
+                      ring, tile readiness and row releases
+====================  ========================================================
 
 The partition never stalls. It reports ``st_ready`` when the next tile of
 its schedule has been transformed into the tile store, and the top issues a
@@ -275,19 +275,19 @@ input row of round ``r``.
 Top ``conv_engine``
 -------------------
 
-==================  ========================================================
-Unit                Contents
-==================  ========================================================
-``weight_store``    eight ``sram_256x128`` in two banks
-``broadcast``       the spine read register and the four per-partition copies
-``group_sequencer`` rounds, band-steps and tiles; weight addresses and tags;
-                    ``cfg_*`` and ``clk_en`` of each partition; starts the
-                    queued group
-``axi_master``      DMA for weights, input rows and output tiles; the output
-                    FIFOs
-``apb_regs``        the register file on ``pclk``
-``cdc``             start, done and reset handshakes between the clocks
-==================  ========================================================
+====================  ========================================================
+Unit                  Contents
+====================  ========================================================
+``weight_store``      eight ``sram_256x128`` in two banks
+``broadcast``         the spine read register and the four per-partition copies
+``group_sequencer``   rounds, band-steps and tiles; weight addresses and tags;
+                      ``cfg_*`` and ``clk_en`` of each partition; starts the
+                      queued group
+``axi_master``        DMA for weights, input rows and output tiles; the output
+                      FIFOs
+``apb_regs``          the register file on ``pclk``
+``cdc``               start, done and reset handshakes between the clocks
+====================  ========================================================
 
 A group runs as follows. The core copies a started descriptor into its queue
 (one running and one queued group) and the DMA loads the group's weights
@@ -358,7 +358,10 @@ Top outline              ~370 x 226    1.6:1, spine and four partitions
 
 The floorplan, the power grid and the IR budget are derived in
 doc/floorplan.rst. The RTL is frozen at commit e2f928a, and with it the
-outlines. The partition's core is 149.256 x 120.960 um (die 153.576 x
+outlines. One change came later, at 5a5b3d0: the partition's assertions
+wait for eight cycles of reset before they arm, because gate-level runs of
+the top from a random start failed on them (simulation code only, the
+netlist is unchanged). The partition's core is 149.256 x 120.960 um (die 153.576 x
 125.280 um), which puts its synthesized scan netlist at 54% of the placeable
 rows. The top's die is 424.440 x 265.680 um (1.598:1), set by the partition,
 the 113 um spine and the channel between partitions. Later RTL changes need
@@ -368,11 +371,17 @@ Power and static drop
 ---------------------
 
 The 3% static drop per rail is shared out as 2.0% for the top and 1.0% for
-the partition, because their drops add. The partition is fed at the M7
-landing vias on its M6 straps, the top at bump sites on M9. Macro power is
-taken as 3 mW per ``sram_256x64``, 1.5 mW per ``regfile_32x46`` and 5 mW
-per ``sram_256x128``. The top's analysis loads each of the four
-``strip_unit`` instances with the partition's full workload power, macros
-included, drawn at its M6 supply pins. Sign-off takes that load from the
-partition's own run, and the top's run is not valid without it (a case
-found in review).
+the partition, because their drops add. The partition is fed where the
+top's M7 straps land on its M6 supply straps. Those M7 straps lie on a
+lattice of 9.771 um centred on each partition, one line of which crosses
+the tile-store column, with a 0.64 um VDD strap on each line and a VSS
+strap 1.2 um to each side, so that the mirrored and the plain partitions
+land on the same points. The top is fed at flip-chip bumps on M9, each rail
+on a 40 um pitch in both directions, VDD and VSS in alternate rows of the
+same columns (VDD from (32.22, 12.84) um, VSS from (32.22, 32.84) um), with
+the feed points spread along the M9 supply straps under each 16 um pad.
+Sign-off takes macro power as the Liberty power at the workload's activity
+plus 3 mW per ``sram_256x64``, 1.5 mW per ``regfile_32x46`` and 5 mW per
+``sram_256x128``, and it loads each of the four ``strip_unit`` instances
+with the partition's full workload power from the partition's own run,
+macros included, drawn at its M6 supply pins (a case found in review).

@@ -115,30 +115,34 @@ and the report says so in its first line.
 Results on the routed databases
 -------------------------------
 
-These figures come from both levels' final netlists and the parasitics that
-their whole sign-off runs extracted.
+These figures come from both levels' final netlists (the partition's route 4
+and the top's route 6) and the parasitics that their whole sign-off runs
+extracted.
 
 =======================================  ===========  =======  ====================================
 Measure                                  Figure       Result   Note
 =======================================  ===========  =======  ====================================
-SLVT, ``strip_unit`` routed              3.56%        pass     ``final.def``
-SLVT, ``conv_engine`` routed             9.75%        pass     ``final.def``; hold repair
-Idle power, whole engine                 3.54%        pass     estimate: 5.7% of pins take
+SLVT, ``strip_unit`` routed              2.87%        pass     ``final.def``
+SLVT, ``conv_engine`` routed             3.59%        pass     ``final.def``
+Idle power, whole engine                 3.56%        pass     estimate: 5.9% of pins take
                                                                simulated activity
-Flat setup, worst of four                +21.5 ps     pass     W skid buffer of the AXI master
-Flat hold, worst of four                 +4.4 ps      pass     fast corner
+Flat setup, worst of four                +10.2 ps     pass     accumulator inside a partition
+Flat hold, worst of four                 +7.3 ps      pass     fast corner
 =======================================  ===========  =======  ====================================
 
 ==========  ===========  =======  ======
 Part        Workload mW  Idle mW  Idle %
 ==========  ===========  =======  ======
-Top         15.83        4.22     26.68
-Partitions  111.47       0.29     0.26
-Engine      127.30       4.51     3.54
+Top         12.88        4.14     32.18
+Partitions  111.22       0.28     0.25
+Engine      124.10       4.42     3.56
 ==========  ===========  =======  ======
 
 The routed figures include the clock trees. The top still idles at about a
-quarter of its busy power, in the registers that no gate stops.
+third of its busy power, in the registers that no gate stops. The flat
+setup figure is 27 ps below the partition's own sign-off: in the flat tree
+the partition's launch and capture clocks for that accumulator path arrive
+57 ps apart, against 14 ps of skew in the partition alone (runs/flat-2.rst).
 
 Results on the placed databases
 -------------------------------

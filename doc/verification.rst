@@ -63,7 +63,7 @@ coverage, lines        99.8%                       100%
 coverage, branches     99.3%                       100%
 mutants, all           29 of 30 (bar 26)           28 of 30 (bar 26)
 mutants, control       18 of 20 (bar 14)           18 of 20 (bar 14)
-gatesim, synthesized   not run                     8 of 8 runs, every start
+gatesim, 2 netlists     8 of 8 runs, every start    8 of 8 runs, every start
 =====================  ==========================  ==========================
 
 The uncovered lines at the top are the ``default`` items of three fully
@@ -211,10 +211,19 @@ to timing in ``shift`` mode. The kit ships cell models for RVT only, so the
 scripts give the LVT and SLVT cells renamed copies of them in the build
 folder, as the three flavours have the same function.
 
-Not yet run
------------
+Gate-level simulation
+---------------------
 
-Gate-level simulation of the bench on the routed netlists waits for the
-routed databases. The partition's own assertions (input FIFO overflow, a
-line-buffer row written before its last read, the tile's layer tag) run in
-every RTL simulation.
+Sign-off runs the eight bench runs on the synthesized and the final netlist
+of each level, from random start states (seeds 1 to 3) and from all ones.
+The partition's own assertions (input FIFO overflow, a line-buffer row
+written before its last read, the tile's layer tag) run in every RTL
+simulation and in the top's runs on its synthesized netlist, where the
+partitions are simulated from their RTL. They arm only after eight
+consecutive cycles of reset. An earlier version armed after one, and from
+random start seed 3 a single random low cycle in the partition's reset
+pipeline (random before the real reset arrives) armed them at 1 ns, so all
+eight runs failed on a random tile start. At most four random stages lie
+ahead of the partition's reset, so eight low samples come only from a real
+reset. A forced tile start into an empty store after reset still fires the
+assertion.

@@ -219,3 +219,80 @@ column.
      - 0
      - 6,447
      - top-route.rst
+   * - grid-lab
+     - scratch
+     - both
+     - static drop only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power-grid.rst
+   * - route-4
+     - 44ef455
+     - strip_unit
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +31.9 (sign-off +37.1)
+     - 0
+     - +12.6 (sign-off +12.1 at FF)
+     - 0
+     - 0
+     - 5,722 (38,527 cells)
+     - signoff-strip-2.rst
+   * - route-4
+     - 44ef455
+     - conv_engine
+     - detailed route stopped
+     - -133.2 (global route)
+     - -8,302
+     - +5.5
+     - 6,567
+     - 107,717 markers
+     - n/a
+     - top-route.rst
+   * - route-5
+     - 44ef455
+     - conv_engine
+     - GDS, whole sign-off (fails DRC M7.W.2)
+     - +24.4 (sign-off +65.3)
+     - 0
+     - +6.1 (sign-off +5.0 at FF)
+     - 0
+     - 0 (deck: 40 markers)
+     - 5,175 (33,160 cells)
+     - top-route.rst, signoff-top-2.rst
+   * - route-6
+     - b5be3d9
+     - conv_engine
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +24.4 (sign-off +65.3)
+     - 0
+     - +6.1 (sign-off +5.0 at FF)
+     - 0
+     - 0
+     - 5,175 (33,160 cells)
+     - top-route.rst, signoff-top-2.rst
+   * - rebuild-1
+     - 44ef455
+     - both
+     - ``make views`` from a clean checkout
+     - as route-4 and route-5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - signoff-top-2.rst
+   * - rebuild-2
+     - b5be3d9
+     - both
+     - ``make views`` from a clean checkout
+     - as route-4 and route-6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - signoff-top-2.rst

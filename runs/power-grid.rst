@@ -27,7 +27,7 @@ sign-off's to the 0.01% (1.50% and 1.31%); with the Liberty files loaded as
 well it read 2.14%, and laypnr's own solver read 3.92%, because it joins a
 macro's bars to the grid differently. The flow's ``ir_estimate`` stage uses
 laypnr's solver and reads high for that reason (1.75% for the final
-partition, against sign-off's 0.73%). The scratch runs are not kept in the
+partition, against sign-off's 0.77%). The scratch runs are not kept in the
 repository, so their figures below cannot be rebuilt by make.
 
 Partition, against its 1.0% share (VDD and VSS, scratch runs):
@@ -42,6 +42,7 @@ Old grid, landings on a lattice with a line over the tile store  1.70%    1.57%
 Lattice, tile-store M5 at 1.08 um and M6 at 2.16 um (no pins)     1.13%    1.07%
 Lattice, core M6 at 2.7 um, tile-store M5 at 1.08 um              0.73%    0.67%
 Sign-off of the routed partition (route 4)                        0.73%    0.65%
+Same, landings of the 0.64 um VDD strap (route 6 at the top)      0.77%    0.65%
 ===============================================================  =======  =======
 
 The register files need both: landings right above them, and short M5 from
@@ -77,6 +78,12 @@ lines whatever the offset; in the same columns, rows alternating, both are
 6.7 um away and each rail keeps its 40 um pitch. pdngen silently dropped the
 VSS straps when they stood 0.096 um from the wide VDD strap, and placed them
 at 0.336 um.
+
+The first whole sign-off of the top (route 5) then failed DRC on the
+1.184 um VDD straps alone: the deck allows M7 at most 0.64 um wide
+(``M7.W.2``, 40 markers), a rule that the technology LEF does not state and
+the router did not see. Route 6 makes the strap 0.64 um wide and leaves the
+VSS straps where they were; the partition's VDD feed points move with it.
 
 Not checked: current density (sign-off writes the currents but judges none,
 and ASAP7's LEF has no limits).

@@ -25,7 +25,7 @@ Figure                                 Route 3 (run 1)  Route 4
 =====================================  ===============  ===============
 Setup slack, SS (ps)                   +43.6            +37.1
 Hold slack, FF (ps)                    +6.5             +12.1
-Static drop, VDD                       1.50% (miss)     0.73%
+Static drop, VDD                       1.50% (miss)     0.73%, 0.77%
 Static drop, VSS                       1.31% (miss)     0.65%
 Feed of the drop                       every M6 pin     M7 landings
 Power (mW)                             95.49            95.34
@@ -34,7 +34,13 @@ Clock skew, port skew (ps)             n/a              14.0, 6.1
 Clock slew (ps)                        n/a              28.1
 =====================================  ===============  ===============
 
-The drop is now at the tile-store register files' own metal (5.1 mV), and
+After the top's VDD straps over the partitions were narrowed to 0.64 um
+(runs/power-grid.rst), the partition's VDD feed points moved with them, and
+a third run of the same layout with ``--record`` is the one whose figures
+stand in runs/signoff.csv. It ended SIGNOFF PASS as well, with the drop at
+0.77% (5.4 mV) on VDD and 0.65% on VSS and every other figure unchanged.
+
+The drop is now at the tile-store register files' own metal (5.4 mV), and
 the worst standard cell sees 3.6 mV (VDD) and 3.1 mV (VSS). Setup lost 6.5 ps with the
 denser M6, which leaves fewer tracks for the routes on that layer.
 

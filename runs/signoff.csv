@@ -7,19 +7,19 @@ conv_engine,bench_idle_start_ns,83.8
 conv_engine,bench_one_layer_tile_cycles,256
 conv_engine,bench_tile_cycles,256
 conv_engine,bench_two_layer_tile_cycles,256
-conv_engine,cell_area_um2,6447.12
+conv_engine,cell_area_um2,5174.86
 conv_engine,core_area_um2,109803
 conv_engine,die_area_um2,112765
 conv_engine,excepted_endpoints,1108
 conv_engine,exceptions,25
-conv_engine,hold_slack_ns,0.004433
+conv_engine,hold_slack_ns,0.004954
 conv_engine,max_delays_ns,0.943
 conv_engine,period_ns,0.943
-conv_engine,power_mw,461.937
-conv_engine,setup_slack_ns,0.008717
+conv_engine,power_mw,458.359
+conv_engine,setup_slack_ns,0.065267
 conv_engine,synth_cells,19170
 conv_engine,timed_endpoints,37288
-conv_engine,wire_length_um,852862
+conv_engine,wire_length_um,696155
 strip_unit,bench_busy_end_ns,417204
 strip_unit,bench_busy_start_ns,93.8
 strip_unit,bench_cycles,442323

@@ -94,3 +94,55 @@ Not run again after the shift ECO: DRC, LVS, routing and the rest of the
 whole sign-off, although the ECO changed four cells and their wires. The
 top's margins are thin. Hold at the fast corner is 4.4 ps, which flat timing
 may eat, and the clock slew is 0.3 ps under its limit.
+
+Routes 4 and 5: the reworked grids
+----------------------------------
+
+Route 4 read the views of the partition's fourth route (the reworked grid
+of runs/power-grid.rst) and the top's new grid. It placed with +41.6 ps and
+met the tree's estimate within 7 ps, but global routing went wrong. The
+repair on the global routes found 8,212 nets "into or over blocks that need
+sharper edges" and inserted 15,267 buffers, setup fell to -133.2 ps
+(-8,302 ps in total), and the incremental route left an overflow of 6,567.
+Detailed routing started from 224,450 markers and still had 107,717 after
+15 minutes, so we stopped it::
+
+    [INFO RSZ-9972] Found 8212 net(s) into or over blocks that need sharper edges.
+    [INFO RSZ-0038] Inserted 15267 buffers in 14282 nets.
+    [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 161% near (205.2, 35.3) um.
+
+The same clock-tree database with the old grid rebuilt on it gave the same
+picture (15,245 buffers, an overflow of 7,060), so the grid was not the
+cause. The buffers are laypnr's cures for nets that switching neighbours
+may disturb, which sign-off does not judge, and three quarters of the cells
+in the crowded square at the spine's south end were such buffers. Route 5
+turns the cures off at the top (tools/pnr_hook_conv_engine.tcl). Repair on
+the global routes then added 38 buffers, the overflow after repair was 21
+and cleared, and detailed routing closed with no marker. The whole top, from
+synthesis to GDS, took about five minutes on eight threads.
+
+==========================================  ==========  ==========
+Figure                                      Route 4     Route 5
+==========================================  ==========  ==========
+Setup slack after placement (ps)            +41.6       +55.3
+Setup slack at global route (ps)            -133.2      +45.4
+Hold slack at global route (ps)             +5.5        +10.9
+Buffers of the repair at global route       15,267      38
+Overflow after repair                       6,567       21
+Router markers                              107,717     0
+Setup slack, final, extracted (ps)          n/a         +24.4
+Hold slack, final, extracted (ps)           n/a         +6.1
+Cells without fill and taps                 n/a         33,160
+==========================================  ==========  ==========
+
+Route 3 had 48,462 cells; route 5 has about 14,500 buffers fewer, and about
+6,400 of its cells are delay cells of the hold repair.
+
+Route 5's whole sign-off passed every check but DRC, which found 40
+markers of one rule on the 1.184 um VDD straps of the M7 lattice::
+
+    fail rule/M7.W.2: 40 of 'Max. horizontal width of M7 : 640nm' at (118.03, 200.26) in conv_engine, ...
+
+Route 6 narrows those straps to 0.64 um (runs/power-grid.rst). Placement,
+the tree, routing and the final slacks came out as in route 5, since the
+grid above M6 does not enter them.
