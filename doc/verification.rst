@@ -226,4 +226,5 @@ pipeline (random before the real reset arrives) armed them at 1 ns, so all
 eight runs failed on a random tile start. At most four random stages lie
 ahead of the partition's reset, so eight low samples come only from a real
 reset. A forced tile start into an empty store after reset still fires the
-assertion.
+assertion. A mutant of the arming code that never arms would survive,
+because every test that passes also passes with the assertions off.
