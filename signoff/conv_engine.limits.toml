@@ -65,3 +65,20 @@ load_ff = 10
 [[goal]]
 figure = "bench_tile_cycles"   # steady-state cycles per tile of one partition
 max = 256
+
+# Outline, fixed at RTL freeze: two partitions on each side of the spine,
+# 1.598:1
+[[goal]]
+figure = "die_width_um"
+min = 424.439
+max = 424.441
+
+[[goal]]
+figure = "die_height_um"
+min = 265.679
+max = 265.681
+
+[[goal]]
+figure = "die_area_um2"
+min = 112764.7
+max = 112765.7

@@ -26,3 +26,20 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+# Outline, fixed at RTL freeze: 54% of the placeable rows of the frozen
+# scan netlist (core 149.256 x 120.960 um inside a 2.16 um margin)
+[[goal]]
+figure = "die_width_um"
+min = 153.575
+max = 153.577
+
+[[goal]]
+figure = "die_height_um"
+min = 125.279
+max = 125.281
+
+[[goal]]
+figure = "die_area_um2"
+min = 19239.5
+max = 19240.5
