@@ -24,9 +24,9 @@ routed layouts, with the grid rebuilt in the session and the loads, layer
 resistances and feed points of sign-off's configuration. With only the
 database loaded the scratch figure for the old partition grid equalled
 sign-off's to the 0.01% (1.50% and 1.31%); with the Liberty files loaded as
-well it read 2.14%, and laypnr's own solver read 3.92%, because it joins a
+well it read 2.14%, and the router's own solver read 3.92%, because it joins a
 macro's bars to the grid differently. The flow's ``ir_estimate`` stage uses
-laypnr's solver and reads high for that reason (1.75% for the final
+the router's solver and reads high for that reason (1.75% for the final
 partition, against sign-off's 0.77%). The scratch runs are not kept in the
 repository, so their figures below cannot be rebuilt by make.
 

@@ -20,10 +20,9 @@ The merge now gives every LEF by its absolute path.
 
 Route 2 read the views of the partition's final route and stopped with
 6,424 markers and 79 wiring faults after 15 minutes, most of them shorts on
-M6::
-
-    [WARNING DRT-9910] 6424 violations are left after 10 rounds; this call does not close the route.
-    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (12374 to 6103 in 16 passes).
+M6. The router gave up after ten rounds because the count fell too slowly
+(12,374 to 6,103 in 16 passes). Its log lines are in tools/README.rst
+(log excerpts).
 
 Nearly all markers lay in the south 40 um of the spine, under the output
 FIFOs, where 20 um squares held 68 to 87% cell area and 35 to 45% of the
@@ -105,15 +104,13 @@ repair on the global routes found 8,212 nets "into or over blocks that need
 sharper edges" and inserted 15,267 buffers, setup fell to -133.2 ps
 (-8,302 ps in total), and the incremental route left an overflow of 6,567.
 Detailed routing started from 224,450 markers and still had 107,717 after
-15 minutes, so we stopped it::
-
-    [INFO RSZ-9972] Found 8212 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 15267 buffers in 14282 nets.
-    [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 161% near (205.2, 35.3) um.
+15 minutes, so we stopped it. The global router had warned that 6% of the
+die asked for more than detailed routing could fill, up to 161% near
+(205.2, 35.3) um (log lines in tools/README.rst, log excerpts).
 
 The same clock-tree database with the old grid rebuilt on it gave the same
 picture (15,245 buffers, an overflow of 7,060), so the grid was not the
-cause. The buffers are laypnr's cures for nets that switching neighbours
+cause. The buffers are the router's cures for nets that switching neighbours
 may disturb, which sign-off does not judge, and three quarters of the cells
 in the crowded square at the spine's south end were such buffers. Route 5
 turns the cures off at the top (tools/pnr_hook_conv_engine.tcl). Repair on
