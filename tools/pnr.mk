@@ -10,13 +10,14 @@ PNR_LEVELS := strip_unit conv_engine
 PNR_COMMON := $(call content,flow/load.tcl flow/common.tcl)
 
 # Tool settings of a level, sourced by every stage after the design is read
-PNR_HOOK_conv_engine := tools/pnr_hook_conv_engine.tcl
+PNR_HOOK_strip_unit := tools/pnr_commands.tcl
+PNR_HOOK_conv_engine := tools/pnr_commands.tcl tools/pnr_hook_conv_engine.tcl
 
 # One laypnr session per stage: $(1) level, $(2) script, $(3) input database
 # or empty for the netlist, $(4) output database, $(5) corner if not slow
 define pnr_stage
 	@mkdir -p $(PNR_BUILD)/$(1)
-	env LEVEL=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) THREADS=$(PNR_THREADS) CORNER=$(5) PNR_HOOK=$(PNR_HOOK_$(1)) \
+	env LEVEL=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) THREADS=$(PNR_THREADS) CORNER=$(5) PNR_HOOK='$(PNR_HOOK_$(1))' \
 	  NETLIST=$(PNR_NETLIST_$(1)) SDC=$(PNR_SDC_$(1)) IN_DB=$(3) OUT_DB=$(4) \
 	  $(LAYPNR) -exit $(2) > $(basename $(4))$(if $(5),_$(5)).log 2>&1 \
 	  || { tail -n 30 $(basename $(4))$(if $(5),_$(5)).log; exit 1; }
@@ -116,7 +117,7 @@ PNR_LATE := $(call content,flow/load_corners.tcl flow/common.tcl flow/pin_channe
 define pnr_late_level
 PNR_LATE_SETTINGS_$(1) := $(PNR_LATE) $$(call content,flow/settings/$(1).tcl $$(PNR_SDC_$(1)) $$(PNR_HOOK_$(1))) $$(PNR_LATE_BLOCKS_$(1))
 
-$(PNR_BUILD)/$(1)/6_cts.odb: $(PNR_BUILD)/$(1)/5_dpl.odb $(call content,flow/clock_tree.tcl) $$(PNR_LATE_SETTINGS_$(1))
+$(PNR_BUILD)/$(1)/6_cts.odb: $(PNR_BUILD)/$(1)/5_dpl.odb $(call content,flow/clock_tree.tcl flow/scan_order.tcl) $$(PNR_LATE_SETTINGS_$(1))
 	$$(call pnr_stage,$(1),flow/clock_tree.tcl,$$<,$$@)
 	@grep '^clock:.*taken off' $(PNR_BUILD)/$(1)/6_cts.log
 	@sed -n '/^worst slack/p; /^tns/p' $(PNR_BUILD)/$(1)/6_cts.rpt
@@ -135,7 +136,7 @@ $(PNR_BUILD)/$(1)/9_eco.odb: $(PNR_BUILD)/$(1)/8_route.odb $(call content,flow/e
 
 # A second ECO pass under the shift mode's SDC, where it has checks of its own
 $(PNR_BUILD)/$(1)/9_eco_shift.odb: $(PNR_BUILD)/$(1)/9_eco.odb $(call content,flow/eco.tcl) $$(PNR_LATE_SETTINGS_$(1)) $(call content,constraints/$(1).shift.sdc)
-	env LEVEL=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) THREADS=$(PNR_THREADS) SDC=constraints/$(1).shift.sdc ECO_MODE=shift PNR_HOOK=$(PNR_HOOK_$(1)) \
+	env LEVEL=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) THREADS=$(PNR_THREADS) SDC=constraints/$(1).shift.sdc ECO_MODE=shift PNR_HOOK='$(PNR_HOOK_$(1))' \
 	  IN_DB=$$< OUT_DB=$$@ $(LAYPNR) -exit flow/eco.tcl > $(PNR_BUILD)/$(1)/9_eco_shift.log 2>&1 \
 	  || { tail -n 30 $(PNR_BUILD)/$(1)/9_eco_shift.log; exit 1; }
 	@sed -n '/^worst slack/p; /^tns/p' $(PNR_BUILD)/$(1)/9_eco_shift.rpt

@@ -15,14 +15,14 @@ PLACED_TARGETS := --top-netlist build/targets/placed/conv_engine.v --partition-n
   --top-spef build/targets/placed/conv_engine.spef --partition-spef build/targets/placed/strip_unit.spef
 
 flat-timing-placed: build/targets/placed/conv_engine.v build/targets/placed/strip_unit.v
-	python3 scripts/flat_timing.py --timer "$(TARGETS_TIMER)" --estimated $(PLACED_TARGETS) --out build/targets/flat_placed
+	env TIMER_HOOK=tools/timer_model.tcl python3 scripts/flat_timing.py --timer "$(TARGETS_TIMER)" --estimated $(PLACED_TARGETS) --out build/targets/flat_placed
 
 idle-power-placed: build/targets/placed/conv_engine.v build/targets/placed/strip_unit.v
 	python3 scripts/idle_power.py --timer "$(TARGETS_TIMER)" $(PLACED_TARGETS) --out build/targets/power_placed
 
 # From the final netlists and extracted parasitics of both levels' sign-off
 flat-timing:
-	python3 scripts/flat_timing.py --timer "$(TARGETS_TIMER)" --out build/targets/flat
+	env TIMER_HOOK=tools/timer_model.tcl python3 scripts/flat_timing.py --timer "$(TARGETS_TIMER)" --out build/targets/flat
 
 idle-power:
 	python3 scripts/idle_power.py --timer "$(TARGETS_TIMER)" --out build/targets/power

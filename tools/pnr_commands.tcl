@@ -1,0 +1,38 @@
+# The router's own commands, under the names that the layout scripts use
+
+# Detailed routing on until no marker is left or the count stops falling;
+# gives the markers left
+proc route_to_clean {} {
+  finish_route
+}
+
+proc wiring_faults {} {
+  check_wiring
+}
+
+proc repair_extracted_timing {args} {
+  repair_routed_timing {*}$args
+}
+
+proc read_extraction_rules {file} {
+  set_extraction_rules_file $file
+}
+
+proc write_failing_ends {file} {
+  report_failing_paths -format tsv -max_count 40 -file $file
+}
+
+proc report_route_demand {file} {
+  check_routability -report_file $file
+}
+
+# Extraction for the timer alone, which keeps the database's wires as they are
+proc extract_for_timing {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# The tree builder of the router takes a bound on skew, which it would
+# otherwise spend on timing
+proc build_clock_tree {max_skew args} {
+  clock_tree_synthesis {*}$args -max_skew $max_skew
+}
