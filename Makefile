@@ -93,8 +93,11 @@ $(LEVELS:%=slvt-placed-%): slvt-placed-%: build/%/5_dpl.def
 targets:
 	$(MAKE) -k slvt-strip_unit slvt-conv_engine scan-shift scan-shift-through reset-xcheck flat-timing idle-power
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
+
 $(LEVELS:%=signoff-%): signoff-%: build/%/synth.v final-% signoff/%.sources.toml
-	signoff run signoff/$*.toml --out build/signoff_$*
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff_$*
 
 signoff-conv_engine: abstract-strip_unit
 

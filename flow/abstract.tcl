@@ -22,7 +22,7 @@ source flow/load.tcl
 
 # Each corner's view is written in a session of its own, because with two
 # corners loaded the fast view takes the slow clock-to-output.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT_DB)
 }

@@ -85,8 +85,8 @@ foreach master $macro_masters {
 puts "clock: [expr {[llength $memory_clocks] / 2}] memory clock pins taken off the tree, $kept on branches of their own"
 
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+build_clock_tree $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size
 
 # Leaves of the tree that grew from a net: the nets that reach register
 # clock pins through the tree's buffers and inverters
@@ -193,6 +193,12 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+
+if {[info exists scan_order_window]} {
+  source flow/scan_order.tcl
+  estimate_parasitics -placement
+  report_worst_slack -min
+}
 
 # Repair
 repair_design

@@ -76,10 +76,10 @@ foreach command [list \
   {report_check_types -max_slew -max_capacitance -max_fanout}] {
   tee -append -file $report $command
 }
-report_failing_paths -format tsv -max_count 40 -file [file rootname $::env(OUT_DB)]_failing.tsv
+write_failing_ends [file rootname $::env(OUT_DB)]_failing.tsv
 
 # Congestion from a global route of a copy
 if {$place_route_estimate} {
-  tee -append -file $report [list check_routability \
-    -report_file [file rootname $::env(OUT_DB)]_congestion.rpt]
+  tee -append -file $report [list report_route_demand \
+    [file rootname $::env(OUT_DB)]_congestion.rpt]
 }

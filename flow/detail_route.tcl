@@ -15,10 +15,10 @@ detailed_route -output_drc $markers \
 
 # A route that leaves markers is still written, so that they can be looked
 # at, and the stage fails after.
-set remaining [finish_route]
+set remaining [route_to_clean]
 write_db $::env(OUT_DB)
 puts "route: $remaining markers left"
-set opens [check_wiring]
+set opens [wiring_faults]
 puts "route: $opens wiring faults"
 if {$remaining > 0 || $opens > 0} {
   error "route: $remaining markers and $opens wiring faults left"

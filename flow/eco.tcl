@@ -9,9 +9,9 @@ free_scan_enable
 lassign [split $signal_layers -] bottom_layer top_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $platform/rcx_patterns.rules
-set_extraction_rules_file $rules
+read_extraction_rules $rules
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 puts "eco: before"
 report_worst_slack -max
 report_tns
@@ -26,15 +26,15 @@ set pass_args {}
 if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
   set pass_args -skip_design
 }
-repair_routed_timing -rounds $eco_rounds {*}$pass_args \
+repair_extracted_timing -rounds $eco_rounds {*}$pass_args \
   -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
   -extract_args [list -ext_model_file $rules] \
   -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 
-set remaining [finish_route]
+set remaining [route_to_clean]
 write_db $::env(OUT_DB)
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 puts "eco: after, $remaining markers"
 set report [file rootname $::env(OUT_DB)].rpt
 file delete $report

@@ -14,7 +14,7 @@ set stem [file rootname $::env(OUT_DB)]
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-set remaining [finish_route]
+set remaining [route_to_clean]
 
 # A net that shares its name with a cell stops the netlist readers of
 # sign-off, so such nets take a suffix.
@@ -59,7 +59,7 @@ foreach command {
   {report_check_types -max_slew -max_capacitance -max_fanout}} {
   tee -append -file $report $command
 }
-report_failing_paths -format tsv -max_count 40 -file ${stem}_failing.tsv
+write_failing_ends ${stem}_failing.tsv
 if {$remaining > 0} {
   error "finish: $remaining markers left"
 }

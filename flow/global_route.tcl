@@ -53,4 +53,4 @@ foreach command {
   {report_check_types -max_slew -max_capacitance -max_fanout}} {
   tee -append -file $report $command
 }
-report_failing_paths -format tsv -max_count 40 -file [file rootname $::env(OUT_DB)]_failing.tsv
+write_failing_ends [file rootname $::env(OUT_DB)]_failing.tsv

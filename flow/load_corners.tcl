@@ -46,9 +46,11 @@ foreach corner $corners {
 read_db $::env(IN_DB)
 source $platform/setRC.tcl
 
-# Settings of the place-and-route tool for this level, kept apart
-if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
-  source $::env(PNR_HOOK)
+# Settings and commands of the place-and-route tool, kept apart
+if {[info exists ::env(PNR_HOOK)]} {
+  foreach hook $::env(PNR_HOOK) {
+    source $hook
+  }
 }
 set_dont_use $dont_use_cells
 

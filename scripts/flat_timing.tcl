@@ -11,6 +11,11 @@ foreach path $inputs {
   require_file $path
 }
 set_thread_count 4
+if {[info exists ::env(TIMER_HOOK)]} {
+  foreach hook $::env(TIMER_HOOK) {
+    source $hook
+  }
+}
 
 # Design
 read_timing_views [dict get {slow SS fast FF} $corner]

@@ -100,6 +100,8 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
                 HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set cts_setup_margin 10
+# Chains are stitched again leaf by leaf once the tree stands (in ps)
+set scan_order_window 10
 set cts_hold_margin 15
 
 # Routing
