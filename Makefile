@@ -23,6 +23,7 @@ build/content/%.sha1: FORCE
 FORCE:
 
 include $(sort $(wildcard tools/*.mk))
+include scripts/handoff.mk
 
 .DEFAULT_GOAL := synth
 
@@ -72,8 +73,9 @@ signoff:
 	$(MAKE) -k signoff-strip_unit signoff-conv_engine views targets
 
 # Hand-off views of both levels: GDS, abstract, a timing view per corner,
-# netlist and parasitics (the SDC is constraints/LEVEL.MODE.sdc)
-views: $(LEVELS:%=final-%) $(LEVELS:%=abstract-%)
+# netlist and parasitics, a stand-alone SDC per mode (build/LEVEL/handoff/)
+# and the pin tables of doc/integration.rst
+views: $(LEVELS:%=final-%) $(LEVELS:%=abstract-%) handoff pin-tables
 
 # Sign-off's supply feed points follow each level's routed supply pins
 signoff/strip_unit.sources.toml: build/strip_unit/final.def scripts/supply_sources.py flow/settings/conv_engine.tcl

@@ -1,0 +1,196 @@
+# Hand-off SDC of a routed level: written from the project SDC, or read back and checked
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(LEVEL)
+set handoff $::env(HANDOFF_SDC)
+set_thread_count $::env(THREADS)
+
+# Cell, macro and partition views
+set macro_masters [dict get {strip_unit {fakeram_256x64 fakeregfile_32x46} conv_engine fakeram_256x128} $level]
+set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : {}}]
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+foreach block $blocks {
+  read_lef $block.lef
+}
+
+# The kit's clock gates give their falling arc a condition that holds while
+# scan_en keeps the gate open, and the timer then drops the rising arc, which
+# has none. In shift mode no rising edge would reach a register behind a
+# gate, so the sequential cells are read from a copy without that condition.
+set view_dir [file dirname $handoff]/liberty
+file mkdir $view_dir
+proc mended_view {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$count == 0} {
+    return $path
+  }
+  # Sessions of both modes may run side by side, so the copy is renamed
+  # into place whole.
+  set copy $::view_dir/[file tail $path]
+  set stream [open $copy.[pid] w]
+  puts -nonewline $stream $text
+  close $stream
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
+# All three corners are loaded, so that the register that stands for the
+# mean clock arrival is the one nearest the mean at every corner.
+set corners {slow typical fast}
+define_corners {*}$corners
+set lib_dir $platform/lib/NLDM
+foreach corner $corners {
+  set process [dict get {slow SS typical TT fast FF} $corner]
+  foreach flavour {LVT RVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $flavour $process]
+    }
+    read_liberty -corner $corner [mended_view $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib]
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+  foreach block $blocks {
+    read_liberty -corner $corner ${block}_$corner.lib
+  }
+}
+
+# Routed netlist and its parasitics
+read_verilog $::env(NETLIST)
+link_design $level
+proc read_parasitics {} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::env(SPEF)
+  }
+}
+read_parasitics
+
+# Slacks by corner and side: the worst of the level, and the worst path from
+# each input port and into each output port, in ps.
+proc slack_record {} {
+  set record {}
+  foreach corner $::corners {
+    foreach side {max min} {
+      set worst [sta::worst_slack_scene [sta::find_scene $corner] $side]
+      dict set record "$corner $side worst" [format %.3f [sta::time_sta_ui $worst]]
+      foreach {kind ports} [list from [all_inputs -no_clocks] to [all_outputs]] {
+        set paths [find_timing_paths -$kind $ports -scenes $corner -path_delay $side \
+                     -group_path_count 1000000 -endpoint_path_count 1]
+        foreach path $paths {
+          set pin [expr {$kind eq "from" ? [get_property $path startpoint] : [$path pin]}]
+          set key "$corner $side $kind [get_full_name $pin]"
+          set slack [format %.3f [sta::time_sta_ui [$path slack]]]
+          if {![dict exists $record $key] || $slack < [dict get $record $key]} {
+            dict set record $key $slack
+          }
+        }
+      }
+    }
+  }
+  return $record
+}
+set record_file [file rootname $handoff].slacks
+
+if {$::env(STEP) eq "write"} {
+  # The project SDC counts its port budgets from the mean clock arrival,
+  # which it measures on the routed tree.
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+
+  # Once an SDC has asked for arrivals the timer keeps each net's reduced
+  # model, which a later load does not reach, so the parasitics are read again.
+  read_parasitics
+
+  foreach clock [all_clocks] {
+    foreach corner $corners {
+      puts [format "handoff: mean register arrival of %s at the %s corner %.1f ps" \
+              [get_name $clock] $corner [mean_clock_arrival [get_name $clock] $corner]]
+    }
+  }
+
+  set stream [open $record_file w]
+  puts $stream [slack_record]
+  close $stream
+
+  # The file states its units, and the timer writes its values in them.
+  set_cmd_units -time ps -capacitance fF
+  set written [file rootname $handoff].written
+  write_sdc -no_timestamp -digits 6 $written
+  set stream [open $written]
+  set body [read $stream]
+  close $stream
+  file delete $written
+  set stream [open $handoff w]
+  puts $stream "# Generated by scripts/handoff_sdc.tcl from $::env(SDC) on the routed $level; do not edit."
+  puts $stream "set_units -time ps -capacitance fF"
+  puts -nonewline $stream $body
+  close $stream
+  puts "handoff: wrote $handoff"
+  exit 0
+}
+
+# Check: the file reads without a message, needs nothing of sign-off's, and
+# gives the slacks that the project SDC gave in the writing session.
+if {[catch {tee -variable messages [list read_sdc $handoff]} error]} {
+  puts "handoff: FAIL $handoff does not read: $error"
+  exit 1
+}
+set complaints [lsearch -all -inline -regexp [split $messages \n] {(?i)warning|error}]
+if {[llength $complaints] > 0} {
+  puts "handoff: FAIL $handoff reads with [llength $complaints] messages"
+  puts [join [lrange $complaints 0 9] \n]
+  exit 1
+}
+
+# Sign-off's arrival procedures may be installed where the file is read, so
+# their use is looked for by name as well.
+set stream [open $handoff]
+set text [read $stream]
+close $stream
+foreach word {source at_mean_arrival mean_clock_arrival clock_arrival} {
+  if {[regexp "(^|\[\\s\\\[;:\])$word\\M" $text]} {
+    puts "handoff: FAIL $handoff still uses '$word'"
+    exit 1
+  }
+}
+read_parasitics
+
+set stream [open $record_file]
+set expected [read -nonewline $stream]
+close $stream
+set found [slack_record]
+set differ 0
+dict for {key value} $expected {
+  if {![dict exists $found $key] || abs([dict get $found $key] - $value) > 0.0005} {
+    if {[incr differ] <= 10} {
+      puts "handoff: differs: $key project $value hand-off [expr {[dict exists $found $key] ? [dict get $found $key] : {none}}]"
+    }
+  }
+}
+dict for {key value} $found {
+  if {![dict exists $expected $key]} {
+    if {[incr differ] <= 10} {
+      puts "handoff: differs: $key project none hand-off $value"
+    }
+  }
+}
+foreach corner $corners {
+  puts [format "handoff: %-8s setup %9.3f ps  hold %9.3f ps" $corner \
+          [dict get $found "$corner max worst"] [dict get $found "$corner min worst"]]
+}
+puts "handoff: [dict size $found] slacks compared, $differ differ"
+if {$differ > 0} {
+  puts "handoff: FAIL $handoff"
+  exit 1
+}
+puts "handoff: PASS $handoff"
