@@ -5,7 +5,7 @@ source flow/load_corners.tcl
 source flow/common.tcl
 source flow/pin_channels.tcl
 tee -variable sdc_messages [list read_sdc $::env(SDC)]
-free_scan_enable
+layout_constraints
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -188,7 +188,7 @@ detailed_placement
 # Port budgets follow the tree
 set ::clock_tree_built 1
 tee -variable sdc_messages [list read_sdc $::env(SDC)]
-free_scan_enable
+layout_constraints
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

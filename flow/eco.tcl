@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 source flow/load_corners.tcl
 source flow/pin_channels.tcl
 tee -variable sdc_messages [list read_sdc $::env(SDC)]
-free_scan_enable
+layout_constraints
 
 lassign [split $signal_layers -] bottom_layer top_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers

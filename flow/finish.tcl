@@ -3,7 +3,7 @@
 set ::clock_tree_built 1
 source flow/load_corners.tcl
 tee -variable sdc_messages [list read_sdc $::env(SDC)]
-free_scan_enable
+layout_constraints
 
 set block [ord::get_db_block]
 set stem [file rootname $::env(OUT_DB)]

@@ -5,7 +5,7 @@ source flow/load_corners.tcl
 source flow/common.tcl
 source flow/pin_channels.tcl
 tee -variable sdc_messages [list read_sdc $::env(SDC)]
-free_scan_enable
+layout_constraints
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set congestion [file rootname $::env(OUT_DB)]_congestion.rpt

@@ -67,3 +67,13 @@ if {[llength $hold_cells] > 0} {
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
+
+# A level may aim below the libraries' slew limit, because sign-off's
+# extraction reads a few percent more than the router's on long nets.
+proc layout_constraints {} {
+  global layout_slew_limit
+  free_scan_enable
+  if {[info exists layout_slew_limit]} {
+    set_max_transition $layout_slew_limit [current_design]
+  }
+}

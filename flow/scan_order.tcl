@@ -136,16 +136,24 @@ foreach {domain chain_ports} $scan_chains {
         dict set leaf_arrival $leaf [clock_arrival [$last getName]/CLK]
       }
       set unit_position($unit) [inst_centre $last]
-      dict lappend leaves $leaf $unit
+      set unit_leaf($unit) $leaf
       lappend units $unit
+    }
+
+    # The registers at the two ends stay, since sign-off holds a port
+    # register's clock to the mean arrival, and the leaves run between them
+    set first_unit [lindex $units 0]
+    set last_unit [lindex $units end]
+    set leaves [dict create]
+    foreach unit [lrange $units 1 end-1] {
+      dict lappend leaves $unit_leaf($unit) $unit
     }
 
     # Leaves in falling arrival; among those within the window of the
     # latest one left, the nearest comes next
-    set bterm_box [$in_port getBBox]
-    set position [list [$bterm_box xMin] [$bterm_box yMin]]
+    set position $unit_position($first_unit)
     set remaining [dict keys $leaves]
-    set order {}
+    set order [list $first_unit]
     while {[llength $remaining] > 0} {
       set latest [tcl::mathfunc::max {*}[lmap leaf $remaining { dict get $leaf_arrival $leaf }]]
       set best {}
@@ -167,7 +175,10 @@ foreach {domain chain_ports} $scan_chains {
       set position $unit_position([lindex $walked end])
       set remaining [lsearch -all -inline -not -exact $remaining $best]
     }
-    unset leaves
+    if {[llength $units] > 1} {
+      lappend order $last_unit
+    }
+    unset leaves unit_leaf
 
     # Stitch again
     set previous $head_net

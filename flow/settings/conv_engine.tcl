@@ -102,6 +102,9 @@ set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set cts_setup_margin 10
 # Chains are stitched again leaf by leaf once the tree stands (in ps)
 set scan_order_window 10
+# Sign-off read 321 ps on a delay cell into a weight macro where the
+# router's extraction gave 312, against the libraries' 320
+set layout_slew_limit 300
 set cts_hold_margin 15
 
 # Routing
