@@ -1,0 +1,179 @@
+Rounding ECO on strip_unit (half to even)
+=========================================
+
+The algorithm owners changed the requantizer's rounding from half up to half
+to even after the partition was signed off. ``eco/rounding_rtl.patch`` keeps
+the half-up sum and, on a tie, clears bit 0 of ``result``. A tie leaves no
+fraction after the sum, and its half-up quotient is odd exactly when the
+even one lies below it. Only the D input of
+``u_output_transform.u_requantizer.result[0]`` should change. The frozen RTL
+and flow stay as they are, and ``make eco`` (``tools/eco.mk``) takes the
+change into the signed-off database.
+
+How the change was found and placed
+-----------------------------------
+
+The patched copy was synthesized with the frozen script and settings. This
+time the high-effort synthesis kept its other build, so most of the netlist
+differs in structure from the frozen one, and a structural comparison would
+say little. The equivalence checker compared the two netlists register by
+register instead::
+
+   eco compare: 15553 points compared, 1 register(s) differ: u_output_transform.u_requantizer.result[0]$_DFF_P_
+
+The D cone of that register in the new netlist has 231 cells over 56
+register outputs. ``scripts/eco_cone.py`` simulates the cone and the routed
+netlist on the same random words and cuts the cone wherever the routed
+design already carries a net of the same function. The words are built at
+densities of ones from 1/128 to 127/128, so that the tie's run of zero bits
+does occur. It found 16 such nets, among them the inverted shift bits, the
+old decode of the shift and the select that all seven result bits share.
+98 new cells remain, most of them the fraction mask and the tie detection.
+
+``flow/rounding_eco.tcl`` then works on ``build/strip_unit/final.odb``:
+
+* The 98 cells go in, ``result[0]/D`` moves to the new cone, and the two old
+  gates that then drive nothing are removed (``_3768_``, AO332, and
+  ``_3679_``, OAI22).
+* Each old net that takes more than one new load gets one buffer for them
+  (24 buffers), so that the paths of ``result[1]`` to ``result[6]`` see a
+  single new load.
+* The new cells are legalized in the requantizer's region with every other
+  cell locked. Only they are then repaired for setup, with every old cell
+  and net dont_touch meanwhile. Repair spent the slack above its 60 ps
+  margin on RVT cells (121 swaps).
+* A spare takes a new cell of its function where the register keeps 60 ps
+  and the spare's own output slew stays below 120 ps. 12 of 19 tries were
+  kept: four BUFx2, four AO21x1, three INVx1 and one OA21x2. The NOR2xp33
+  spares were refused for their slew (240 and 250 ps), and so was a NAND2xp5,
+  for setup.
+* The touched nets lose their wires and are routed again after an
+  incremental global route. The old fillers go back wherever no new cell
+  landed, and the remaining gaps get ``ECO_FILLER_*`` cells.
+
+The 110 added cells lie between x 76.6 and 83.5 um and y 66.7 and 72.4 um,
+in the north-east corner of the requantizer region (65.6 to 86.4 um by 52.0
+to 73.3 um), next to the spare area east of it.
+
+Before and after
+----------------
+
+Layout figures are from the router's timer on extracted wires, read back
+from SPEF as the finish stage does. Sign-off figures come from the
+partition's whole sign-off run and from ``signoff run --only`` on the
+changed layout (frozen, equiv, rtl, structure, placement, routing, grid,
+macros, slack, electrical, clocks, parasitics, corners, goals, lvs, drc, all
+passed). Flat timing is ``scripts/flat_timing.py`` with the same top
+database and parasitics in both columns: the top in ``build/conv_engine``
+during these runs, built with the scan re-stitch of commit d1d7ee9.
+
+==========================================  ==============  ===============
+Figure                                      Signed off      After the ECO
+==========================================  ==============  ===============
+Worst setup slack, layout, SS (ps)          +31.93          +31.93
+Worst hold slack, layout, FF (ps)           +12.58          +12.58
+``result[0]/D`` setup, layout, SS (ps)      +209.0          +56.2
+``result[0]/D`` hold, layout, FF (ps)       +49.8           +69.1
+Setup slack, sign-off (ps)                  +37.1           +37.1
+Hold slack, sign-off (ps)                   +12.1           +12.1
+Flat setup slack, func, SS (ps)             +37.1           +36.8
+Flat hold slack, func, FF (ps)              +8.4            +8.4
+DRC deck violations (stock markers)         0 (17,252)      0 (17,252)
+Router markers, opens, shorts               0               0
+Cells added, removed, resized, moved        n/a             110, 2, 0, 0
+Spares taken into use                       n/a             12
+Changed instances (sign-off's goal)         n/a             0.29% (limit 3%)
+Nets routed again (sign-off's count)        n/a             241
+Partition view area (um2)                   11,555.7        11,566.1
+==========================================  ==============  ===============
+
+The path to ``result[0]`` now starts at ``shift_rounded_q[3]`` and runs
+through the new fraction mask and tie detection::
+
+   15   11.32   92.98  149.17  378.45 v u_output_transform.u_requantizer.shift_rounded_q[3]$_DFF_P_/QN (SDFHx2_ASAP7_75t_R)
+   ...
+    1    0.92   24.76   41.07 ... ^ u_output_transform.u_requantizer.eco_cell3590/Y (AO32x1_ASAP7_75t_R)
+                                 56.16   slack (MET)
+
+Flat setup lost 0.3 ps on ``scan_out[0]``. Its arrival is unchanged, but
+its output delay counts from a register clock inside ``u_strip2``, which
+arrives 0.3 ps later after the reroute.
+
+``scripts/eco_frozen_check.py`` compares the changed DEF with the signed-off
+one in the make rule, and fails on a moved cell, on any change of outline,
+rows, pins, pin order, supply wiring or the 287 clock nets, or on more than
+3% of changed instances. It also counts the 12 spares and the register as
+changed, so its own figure is a little higher::
+
+   FIGURE eco_signed_off_instances 38527
+   FIGURE eco_changed_instances 125
+   FIGURE eco_changed_percent 0.324
+
+Sign-off's frozen check passed ports, pins, pin order, outline, placement and
+clock tree, with the two removed gates as its only exceptions. The new
+abstract's pin section and outline equal the signed-off abstract's line for
+line (449 pins).
+
+The changed netlist is equal to the patched RTL. The equivalence checker
+proved ``build/strip_unit_eco/final.v`` equal to it (``make eco-equiv``).
+Sign-off's equiv proved all 7,196 registers against the new
+synthesized netlist, and its rtl check passed with 332 of 22,742 points on
+random cycles. The signed-off run had 330, and the two more are
+``u_strip_sequencer.height_mod_ring_q[2]`` and ``[3]``, which the ECO does
+not touch.
+
+The first try
+-------------
+
+The first try took the whole cone of 231 cells, tied it straight to the
+register outputs and gave spares to the cells with the most slack at
+placement, without checking again. It routed clean, but ``result[0]`` missed
+by 433 ps and ``result[1]`` to ``result[6]`` by 101 to 119 ps::
+
+   23   18.26  282.92  213.09  443.72 ^ u_output_transform.u_requantizer.shift_rounded_q[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+    7   11.17  394.23  290.55 1038.99 v spare_NOR2xp33_4/Y (NOR2xp33_ASAP7_75t_R)
+                               -433.10   slack (VIOLATED)
+
+The new loads had nearly tripled the load on the shift registers, which
+every result bit reads, and two NOR2xp33 spares in series drove fan-outs of
+three and seven. Reusing the routed nets, one buffer on each old net, the
+repair of the new cells alone and a timing check after each spare cured
+both.
+
+Checks of the stage
+-------------------
+
+Each check of the stage was seen to fail once on a bad input. The frozen
+check failed on a copy of the changed DEF with ``result[1]`` moved by one
+site, and on the real one with the limit set to 0.1%. The pin comparison of
+the abstracts failed on a copy with one pin moved by 10 nm. The netlist
+comparison failed when given the frozen netlist twice, and the cone script failed when told to expect ``result[1]``.
+The layout script's own stop on markers, wiring faults or negative slack
+was never reached.
+
+Runtimes on this machine, four threads, from an empty ECO folder: synthesis
+27 s, netlist comparison 18 s, cone 14 s, layout session with the frozen
+check 45 s, GDS 12 s, the three partition views 23 s, the top's GDS merge
+32 s, equivalence with the RTL 17 s, about 3 minutes in all. The sign-off
+run with ``--only`` took 21 minutes.
+
+What was not checked
+--------------------
+
+* The stage ran on today's databases, with the inputs copied to a scratch
+  folder and the patched sources made by hand with ``patch -p1``. Those equal
+  the RTL of the copy that ``eco/eco.mk`` makes, file for file, but the stage
+  has not run from a clean checkout or through that rule.
+* The partition's bench, gate simulation, coverage, mutants, crossings,
+  power, drop and constraint checks did not run on the changed design, and
+  no whole sign-off run did.
+* At the top, only the re-merged GDS, slack, parasitics and macros were
+  judged with ``--only``, and they passed. Electrical and clocks failed
+  there, on the slew of ``hold11353`` into a weight-store macro (321.3 ps,
+  limit 320) and on port skew at an AXI FIFO register (64.9 ps, limit
+  47.2). Both are the top's own cells in the top database rebuilt after the
+  scan re-stitch, and the partition's new views move its timing arcs by
+  about 0.01 ps, but the same checks were not run with the signed-off views
+  to show it.
+* Sign-off takes no frozen table whose start is the final layout itself, so
+  the top, whose DEF is the signed-off one, has none.
