@@ -2,8 +2,8 @@
 
 TARGETS_TIMER := $(LAYPNR) -exit
 
-# Placed netlists with placement-estimated parasitics, for flat timing and
-# idle power before routing
+# Placed netlists with placement-estimated parasitics, for flat timing
+# before routing
 build/targets/placed/%.v build/targets/placed/%.spef &: build/%/5_dpl.def scripts/placed_parasitics.tcl scripts/target_views.tcl
 	@mkdir -p build/targets/placed
 	env DEF=$< OUT_NETLIST=build/targets/placed/$*.v OUT_SPEF=build/targets/placed/$*.spef \
@@ -17,14 +17,16 @@ PLACED_TARGETS := --top-netlist build/targets/placed/conv_engine.v --partition-n
 flat-timing-placed: build/targets/placed/conv_engine.v build/targets/placed/strip_unit.v
 	env TIMER_HOOK=tools/timer_model.tcl python3 scripts/flat_timing.py --timer "$(TARGETS_TIMER)" --estimated $(PLACED_TARGETS) --out build/targets/flat_placed
 
-idle-power-placed: build/targets/placed/conv_engine.v build/targets/placed/strip_unit.v
-	python3 scripts/idle_power.py --timer "$(TARGETS_TIMER)" $(PLACED_TARGETS) --out build/targets/power_placed
-
 # From the final netlists and extracted parasitics of both levels' sign-off
 flat-timing:
 	env TIMER_HOOK=tools/timer_model.tcl python3 scripts/flat_timing.py --timer "$(TARGETS_TIMER)" --out build/targets/flat
 
-idle-power:
-	python3 scripts/idle_power.py --timer "$(TARGETS_TIMER)" --out build/targets/power
+# Idle power simulates both levels' routed netlists and reads their activity
+# into the timer. Poppy builds the gate-level bench from Verilator's options.
+IDLE_SIMULATOR := poppy verilate
+IDLE_POWER_OUT ?= build/targets/power
 
-.PHONY: flat-timing flat-timing-placed idle-power idle-power-placed
+idle-power:
+	python3 scripts/idle_power.py --simulator "$(IDLE_SIMULATOR)" --timer "$(TARGETS_TIMER)" --out $(IDLE_POWER_OUT)
+
+.PHONY: flat-timing flat-timing-placed idle-power
