@@ -1,224 +1,147 @@
 #!/usr/bin/env python3
-"""Carries the switching activity of an RTL simulation onto a netlist, as a SAIF file in the netlist's names.
-
-The netlist keeps the RTL's register names (a flop of register bit acc[3] in
-unit u_lanes is u_lanes.acc[3]$_DFFE_PP_), but none of its net names. So the
-activity of each register bit goes to the output pin of its flop, with high
-and low time swapped on a QN pin, the activity of each memory and clock-gate
-port to the same pin of the macro, and the activity of each port of the
-level to the port. Combinational pins are left to the power tool, which
-propagates activity to them from these.
-"""
+"""Cuts the design's part out of a gate-level simulation's SAIF and puts it in the power tool's names."""
 
 import argparse
+import itertools
 import re
 import sys
-from collections import Counter
 
-TOKEN = re.compile(r'\(|\)|"[^"]*"|[^\s()]+')
-STATES = ("T0", "T1", "TX", "TZ", "TB", "TC", "IG")
+INSTANCE = re.compile(r"^\(INSTANCE\s+(\S+)$")
+RECORD = re.compile(r"^\((\S+)((?:\s*\((?:T0|T1|TX|TZ|TB|TC|IG)\s+\d+\))+)\)$")
+STATE = re.compile(r"\((T0|T1|TX|TZ|TB|TC|IG)\s+(\d+)\)")
+TIMESCALE = re.compile(r"^\(TIMESCALE\s+(\d+)\s*(fs|ps|ns|us)\)$")
 
 
-def read_saif(path):
-    """Returns the timescale in ps, and {signal path: (high time, total time, toggles)}."""
-    with open(path) as stream:
-        tokens = TOKEN.findall(stream.read())
-    timescale = 1.0
-    signals = {}
-    scopes = []
-    blocks = []
-    index = 0
-    while index < len(tokens):
-        token = tokens[index]
-        if token == ")":
-            if blocks.pop() == "instance":
-                scopes.pop()
-            index += 1
+class Failure(Exception):
+    pass
+
+
+def lines(stream):
+    for number, raw in enumerate(stream, 1):
+        line = raw.strip()
+        if line and not line.startswith("//"):
+            yield number, line
+
+
+def states(text):
+    values = {name: int(value) for name, value in STATE.findall(text)}
+    return values.get("T1", 0), values.get("TX", 0) + values.get("TZ", 0), values.get("TC", 0)
+
+
+# The simulator writes an instance's own name as it stands in the netlist,
+# where brackets are part of the name (u_macro.gen[0].u_sram). The power
+# tool reads an unescaped bracket in an instance name as a bus index, so
+# brackets are escaped here. Net names come escaped already.
+def instance_name(name):
+    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
+
+
+def convert(trace, baseline, scope, window, output):
+    """Writes the scope's subtree with each record's time high and toggles
+    between the end of the baseline and the end of the trace. Returns the
+    instances and records written."""
+    path = []
+    depth_in_scope = None
+    in_net = False
+    instances = 0
+    records = 0
+    timescale = None
+    found = False
+
+    for (number, line), (_, base) in itertools.zip_longest(lines(trace), lines(baseline), fillvalue=(0, None)):
+        if base is None or not number:
+            raise Failure("the trace and its baseline differ in length")
+        record = RECORD.match(line)
+        if record is None and line != base and not line.startswith("(DURATION"):
+            raise Failure(f"line {number} of the trace differs from its baseline: {line[:60]}")
+
+        match = TIMESCALE.match(line)
+        if match:
+            timescale = (int(match.group(1)), match.group(2))
             continue
-        if token != "(":
-            index += 1
+
+        match = INSTANCE.match(line)
+        if match:
+            path.append(match.group(1))
+            in_net = False
+            if depth_in_scope is None and "/".join(path) == scope:
+                depth_in_scope = len(path)
+                found = True
+                if timescale != (1, "ps"):
+                    raise Failure(f"timescale {timescale} is not 1 ps")
+                output.write("(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(DIVIDER / )\n"
+                             f"(TIMESCALE 1 ps)\n(DURATION {window})\n")
+                for name in path:
+                    output.write(f"(INSTANCE {name}\n")
+            elif depth_in_scope is not None:
+                output.write(f"(INSTANCE {instance_name(match.group(1))}\n")
+                instances += 1
             continue
-        keyword = tokens[index + 1]
-        if keyword == "TIMESCALE":
-            value = "".join(tokens[index + 2:index + 4])
-            number, unit = re.match(r"(\d+)(\w+)", value).groups()
-            timescale = int(number) * {"fs": 1e-3, "ps": 1.0, "ns": 1e3, "us": 1e6}[unit]
-            blocks.append("other")
-            index += 2
-        elif keyword == "INSTANCE":
-            scopes.append(tokens[index + 2])
-            blocks.append("instance")
-            index += 3
-        elif keyword in ("NET", "PORT"):
-            blocks.append("nets")
-            index += 2
-        elif blocks and blocks[-1] == "nets":
-            durations = {}
-            index += 2
-            while tokens[index] == "(":
-                durations[tokens[index + 1]] = int(tokens[index + 2])
-                index += 4
-            index += 1
-            total = sum(durations.get(state, 0) for state in ("T0", "T1", "TX", "TZ"))
-            signals["/".join(scopes + [keyword])] = (durations.get("T1", 0), total, durations.get("TC", 0))
-        else:
-            blocks.append("other")
-            index += 2
-    return timescale, signals
 
+        if line in ("(NET", "(PORT"):
+            in_net = True
+            if depth_in_scope is not None:
+                output.write("(NET\n")
+            continue
 
-def read_netlists(paths):
-    """Returns {module: (ports, [(master, instance, [pins])])} of flat Verilog netlists."""
-    modules = {}
-    instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;",
-                          re.M | re.S)
-    for path in paths:
-        with open(path) as stream:
-            text = stream.read()
-        for name, body in re.findall(r"^\s*module\s+(\S+)\s*\(.*?\);(.*?)^\s*endmodule", text, re.M | re.S):
-            ports = []
-            for width, names in re.findall(r"^\s*(?:input|output|inout)\s+(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
-                for port in re.split(r"\s*,\s*", names.strip()):
-                    if width:
-                        high, low = map(int, width[1:-1].split(":"))
-                        ports += [f"{port}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
-                    else:
-                        ports.append(port)
-            cells = []
-            for master, cell, connections in instance.findall(body):
-                if master in ("input", "output", "inout", "wire", "assign"):
-                    continue
-                cells.append((master, cell.lstrip("\\"), re.findall(r"\.(\w+)\s*\(", connections)))
-            modules[name] = (ports, cells)
-    return modules
-
-
-# The simulation escapes the bit index of a vector but not the index of an
-# unpacked array: entries[7][9] is written entries[7]\[9\].
-def saif_name(name):
-    return re.sub(r"\[(\d+)\]$", r"\\[\1\\]", name)
-
-
-def escaped(name):
-    return name.replace("[", "\\[").replace("]", "\\]")
-
-
-class Mapper:
-    def __init__(self, signals, modules, window_ps):
-        self.signals = signals
-        self.modules = modules
-        self.window = window_ps
-        self.counts = Counter()
-
-    def entry(self, pin, record, invert=False):
-        high, total, toggles = record
-        duty = high / total if total else 0.0
-        if invert:
-            duty = 1.0 - duty
-        high_time = round(duty * self.window)
-        return f"({escaped(pin)} (T0 {self.window - high_time}) (T1 {high_time}) (TX 0) (TC {toggles}))"
-
-    def module(self, name, scope, lines, depth):
-        ports, cells = self.modules[name]
-        indent = " " * depth
-        nets = []
-        for port in ports:
-            record = self.signals.get(f"{scope}/{saif_name(port)}")
-            self.counts["ports"] += 1
-            if record:
-                self.counts["ports annotated"] += 1
-                nets.append(self.entry(port, record))
-        if nets:
-            lines.append(f"{indent}(NET")
-            lines += [f"{indent} {net}" for net in nets]
-            lines.append(f"{indent})")
-
-        for master, cell, pins in cells:
-            if master in self.modules:
-                lines.append(f"{indent}(INSTANCE {cell}")
-                self.module(master, f"{scope}/{cell}", lines, depth + 1)
-                lines.append(f"{indent})")
+        if line == ")":
+            if in_net:
+                in_net = False
+                if depth_in_scope is not None:
+                    output.write(")\n")
                 continue
-            output = next((pin for pin in ("QN", "Q") if pin in pins), None)
-            nets = []
-            if "$" in cell and output and master.startswith(("DFF", "SDF")):
-                self.counts["flops"] += 1
-                register = cell.split("$")[0].split(".")
-                record = self.signals.get("/".join([scope] + register[:-1] + [saif_name(register[-1])]))
-                if record:
-                    self.counts["flops annotated"] += 1
-                    nets.append(self.entry(output, record, invert=output == "QN"))
-            elif not master.endswith(("_ASAP7_75t_R", "_ASAP7_75t_L", "_ASAP7_75t_SL", "_ASAP7_75t_SRAM")) \
-                    or master.startswith("ICG"):
-                self.counts["macros and clock gates"] += 1
-                path = "/".join([scope] + cell.split("."))
-                for pin in pins:
-                    for key, bit in self.bits(path, pin):
-                        nets.append(self.entry(bit, self.signals[key]))
-                self.counts["macro pins annotated"] += len(nets)
-            elif output and master.startswith(("DFF", "SDF")):
-                self.counts["flops"] += 1
-            if nets:
-                lines.append(f"{indent}(INSTANCE {escaped(cell)}")
-                lines.append(f"{indent} (NET")
-                lines += [f"{indent}  {net}" for net in nets]
-                lines.append(f"{indent} )")
-                lines.append(f"{indent})")
+            if not path:
+                continue
+            if depth_in_scope is not None:
+                output.write(")\n")
+                if len(path) == depth_in_scope:
+                    output.write(")\n" * depth_in_scope)
+                    depth_in_scope = None
+            path.pop()
+            continue
 
-    # A bus port of a model is traced bit by bit.
-    def bits(self, path, pin):
-        key = f"{path}/{pin}"
-        if key in self.signals:
-            return [(key, pin)]
-        found = []
-        bit = 0
-        while f"{key}\\[{bit}\\]" in self.signals:
-            found.append((f"{key}\\[{bit}\\]", f"{pin}[{bit}]"))
-            bit += 1
-        return found
+        if record and in_net:
+            if depth_in_scope is None:
+                continue
+            earlier = RECORD.match(base)
+            if earlier is None or earlier.group(1) != record.group(1):
+                raise Failure(f"line {number} of the trace names another net than its baseline")
+            high, unknown, toggles = (now - then for now, then in
+                                      zip(states(record.group(2)), states(earlier.group(2))))
+            if min(high, unknown, toggles) < 0 or high + unknown > window:
+                raise Failure(f"line {number}: {record.group(1)} does not fit the window")
+            output.write(f"({record.group(1)} (T0 {window - high - unknown}) (T1 {high}) (TX {unknown}) "
+                         f"(TC {toggles}))\n")
+            records += 1
+            continue
+
+        if line.startswith("(") and not in_net and not path:
+            continue
+        raise Failure(f"line {number} is not understood: {line[:80]}")
+
+    if not found:
+        raise Failure(f"no instance {scope} in the simulation's activity")
+    return instances, records
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("saif", help="SAIF of the RTL simulation")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("trace", help="SAIF written by the gate-level simulation, from the baseline's start")
+    parser.add_argument("--baseline", required=True,
+                        help="SAIF of the same run from the same start, ending where the window starts")
     parser.add_argument("--scope", required=True, help="path of the design in the simulation, with /")
-    parser.add_argument("--window-ps", type=int, required=True, help="length of the traced window")
-    parser.add_argument("--top", required=True, help="top module of the netlists")
-    parser.add_argument("--netlist", action="append", required=True, help="flat netlist of a level")
+    parser.add_argument("--window-ps", type=int, required=True, help="time from the end of the baseline to "
+                        "the end of the trace")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     try:
-        timescale, signals = read_saif(args.saif)
-        modules = read_netlists(args.netlist)
-    except (OSError, ValueError, IndexError, KeyError) as error:
-        print(f"activity: cannot read the inputs: {error}")
+        with open(args.trace) as trace, open(args.baseline) as baseline, open(args.output, "w") as output:
+            instances, records = convert(trace, baseline, args.scope, args.window_ps, output)
+    except (OSError, Failure) as error:
+        print(f"activity: {error}")
         return 2
-    if args.top not in modules:
-        print(f"activity: no module {args.top} in {', '.join(args.netlist)}")
-        return 2
-    if timescale != 1.0:
-        print(f"activity: timescale of {timescale} ps is not handled")
-        return 2
-
-    mapper = Mapper(signals, modules, args.window_ps)
-    scopes = args.scope.split("/")
-    lines = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', "(DIVIDER / )",
-             "(TIMESCALE 1 ps)", f"(DURATION {args.window_ps})"]
-    lines += [f"(INSTANCE {scope}" for scope in scopes]
-    mapper.module(args.top, args.scope, lines, len(scopes))
-    lines += [")"] * (len(scopes) + 1)
-    with open(args.output, "w") as stream:
-        stream.write("\n".join(lines) + "\n")
-
-    counts = mapper.counts
-    print(f"activity: {counts['flops annotated']} of {counts['flops']} flops, "
-          f"{counts['ports annotated']} of {counts['ports']} ports and "
-          f"{counts['macro pins annotated']} pins of {counts['macros and clock gates']} macros and clock gates "
-          f"take RTL activity")
-    if counts["flops annotated"] == 0:
-        print("activity: no register of the netlist was found in the simulation")
-        return 2
+    print(f"activity: {instances} instances and {records} nets or pins under {args.scope}")
     return 0
 
 

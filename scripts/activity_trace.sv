@@ -1,4 +1,4 @@
-// Testbench top that records switching activity of the engine over one window
+// Testbench top that records the engine's switching activity over one window
 
 `timescale 1ns/1ps
 
@@ -8,10 +8,12 @@ module activity_trace;
 
   real start_ns;
   real end_ns;
+  real stop_ns;
   string file_name;
 
-  // Without the three settings the bench runs untraced, which is how the
-  // window is found in the first place.
+  // With a file and a window the activity is written over exactly that
+  // window, and the run ends with it. With stop_ns alone the run ends
+  // untraced, which is how the window is found in the first place.
   initial begin
     if ($value$plusargs("trace_start_ns=%f", start_ns)
         && $value$plusargs("trace_end_ns=%f", end_ns)
@@ -19,8 +21,13 @@ module activity_trace;
       #(start_ns);
       $dumpfile(file_name);
       $dumpvars(0, bench.dut);
+      $display("TRACE from %.1f ns", $realtime);
       #(end_ns - start_ns);
       $display("TRACE window %.1f to %.1f ns", start_ns, $realtime);
+      $finish;
+    end else if ($value$plusargs("stop_ns=%f", stop_ns)) begin
+      #(stop_ns);
+      $display("STOP at %.1f ns", $realtime);
       $finish;
     end
   end
