@@ -24,6 +24,7 @@ FORCE:
 
 include $(sort $(wildcard tools/*.mk))
 include scripts/handoff.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := synth
 
@@ -40,6 +41,8 @@ validate:
 	signoff validate signoff/conv_engine.limits.toml
 	signoff validate signoff/strip_unit.toml
 	signoff validate signoff/conv_engine.toml
+	signoff validate signoff/strip_unit_eco.toml
+	signoff validate signoff/conv_engine_eco.toml
 	signoff lock
 
 # Bench, design description, coverage and mutants, as CI runs them on every

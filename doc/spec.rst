@@ -47,14 +47,56 @@ Output transform      ``Y = At M A``, ``At = [[1,1,1,0],[0,1,-1,-1]]``;
                       ``Y[1][0]`` is ``(r+1, x)`` and ``Y[1][1]`` is ``(r+1, x+1)``.
 Bias                  ``a = Y + bias[k]``, exact (``|Y| < 2^24``, bias 32 bits).
 Scale                 ``s = a * scale[k]``, exact, ``scale`` unsigned 16 bits.
-Round                 ``q = floor((s + 2^(n-1)) / 2^n)`` for shift ``n`` of 1 to
-                      63 (round half up), ``q = s`` for ``n = 0``.
+Round                 ``q = s / 2^n`` rounded to the nearest integer for shift
+                      ``n`` of 1 to 63, a tie going to the even integer
+                      (see Rounding below), ``q = s`` for ``n = 0``.
 ReLU and saturate     ``out = min(max(q, 0), 127)``.
 ====================  ========================================================
 
 ReLU is applied at every layer, so every stored activation after the first
 layer lies in 0 to 127. The rounding is kept in the module ``requantizer``
-alone. A later change replaces half-up rounding by half-to-even there.
+alone.
+
+Rounding
+~~~~~~~~
+
+The rounding of the late change is half to even. For ``n`` of 1 to 63 let
+``k`` be the integer with ``k 2^n <= s < (k + 1) 2^n``. Then ``q`` is ``k``
+or ``k + 1``, whichever times ``2^n`` lies nearer to ``s``. If
+``s = k 2^n + 2^(n-1)`` exactly (a tie), ``q`` is whichever of ``k`` and
+``k + 1`` is even. The rule acts on the signed scaled value, before ReLU and
+saturation, so a negative tie goes to the even integer too and ReLU then
+gives 0. A value one LSB of ``s`` above or below a tie is not a tie and
+rounds to the nearer integer.
+
+The frozen design (the RTL frozen at e2f928a, which the signed-off database
+implements) rounds half up, ``q = floor((s + 2^(n-1)) / 2^n)``. This rule is
+replaced by the late change. The two rules give a different ``q`` at every
+tie with ``k`` even, where half up gives ``k + 1``, and the same ``q`` for
+every other ``s``. After ReLU and saturation the output differs only for
+``k`` even and ``0 <= k <= 126``.
+
+=======  ==  =========  ===============  ============  ===================
+``s``    n   ``s/2^n``  ``q`` frozen     ``q`` new     ``out`` frozen, new
+=======  ==  =========  ===============  ============  ===================
+10       2   2.5        3                2             3, 2
+14       2   3.5        4                4             4, 4
+9        2   2.25       2                2             2, 2
+11       2   2.75       3                3             3, 3
+1        1   0.5        1                0             1, 0
+506      2   126.5      127              126           127, 126
+510      2   127.5      128              128           127, 127
+-2       2   -0.5       0                0             0, 0
+-6       2   -1.5       -1               -2            0, 0
+-10      2   -2.5       -2               -2            0, 0
+2^46     47  0.5        1                0             1, 0
+=======  ==  =========  ===============  ============  ===================
+
+The last row is the largest shift at which a tie can occur, with ``a = 2^31``
+and ``scale = 2^15``. The hardware finds a tie after adding ``2^(n-1)`` as
+the frozen design did: the sum then has no fraction bits set, and its
+quotient ``k + 1`` is odd exactly when ``k`` is even, so clearing bit 0 of
+the quotient gives the even one.
 
 The per-channel parameters form one 64-bit record per output channel and
 layer:

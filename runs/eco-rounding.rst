@@ -160,20 +160,25 @@ run with ``--only`` took 21 minutes.
 What was not checked
 --------------------
 
-* The stage ran on today's databases, with the inputs copied to a scratch
-  folder and the patched sources made by hand with ``patch -p1``. Those equal
-  the RTL of the copy that ``eco/eco.mk`` makes, file for file, but the stage
-  has not run from a clean checkout or through that rule.
+* The first trial ran on copies of the inputs in a scratch folder, with the
+  patched sources made by hand with ``patch -p1``. The stage then ran
+  through the make rules (``eco/eco.mk`` and ``tools/eco.mk``) in the
+  working build of commit d4d013c, on the partition's route 4 and the top's
+  route 8, with the same figures (125 changed instances, 0.324%, abstract
+  equal, equivalence proved) in about 4.5 minutes. It has not run from a
+  clean checkout.
 * The partition's bench, gate simulation, coverage, mutants, crossings,
   power, drop and constraint checks did not run on the changed design, and
   no whole sign-off run did.
-* At the top, only the re-merged GDS, slack, parasitics and macros were
-  judged with ``--only``, and they passed. Electrical and clocks failed
-  there, on the slew of ``hold11353`` into a weight-store macro (321.3 ps,
-  limit 320) and on port skew at an AXI FIFO register (64.9 ps, limit
-  47.2). Both are the top's own cells in the top database rebuilt after the
-  scan re-stitch, and the partition's new views move its timing arcs by
-  about 0.01 ps, but the same checks were not run with the signed-off views
-  to show it.
+* At the top, the first trial judged the re-merged GDS, slack, parasitics
+  and macros with ``--only`` (pass), and electrical and clocks failed, on
+  the slew of ``hold11353`` into a weight-store macro (321.3 ps, limit 320)
+  and on port skew at an AXI FIFO register (64.9 ps, limit 47.2). Those
+  were the top's own misses on its route 7, which the frozen top's own
+  clean sign-off found as well (runs/top-scan-order.rst). On route 8 with
+  the changed partition's views, ``signoff run signoff/conv_engine_eco.toml
+  --only electrical,clocks,slack`` passed all three.
+* No whole sign-off of the changed partition or the changed top has run,
+  and flat timing with the changed partition was run only on route 7.
 * Sign-off takes no frozen table whose start is the final layout itself, so
   the top, whose DEF is the signed-off one, has none.
