@@ -21,6 +21,13 @@ flat-timing-placed: build/targets/placed/conv_engine.v build/targets/placed/stri
 flat-timing:
 	env TIMER_HOOK=tools/timer_model.tcl python3 scripts/flat_timing.py --timer "$(TARGETS_TIMER)" --out build/targets/flat
 
+# The same across the top and the partition after the rounding ECO
+flat-timing-eco:
+	env TIMER_HOOK=tools/timer_model.tcl python3 scripts/flat_timing.py --timer "$(TARGETS_TIMER)" \
+	  --top-netlist build/signoff_conv_engine_eco/layout/final.v --top-spef 'build/signoff_conv_engine_eco/parasitics/{process}.spef' \
+	  --partition-netlist build/signoff_strip_unit_eco/layout/final.v --partition-spef 'build/signoff_strip_unit_eco/parasitics/{process}.spef' \
+	  --out build/targets/flat_eco
+
 # Idle power simulates both levels' routed netlists and reads their activity
 # into the timer. Poppy builds the gate-level bench from Verilator's options.
 IDLE_SIMULATOR := poppy verilate
@@ -29,4 +36,4 @@ IDLE_POWER_OUT ?= build/targets/power
 idle-power:
 	python3 scripts/idle_power.py --simulator "$(IDLE_SIMULATOR)" --timer "$(TARGETS_TIMER)" --out $(IDLE_POWER_OUT)
 
-.PHONY: flat-timing flat-timing-placed idle-power
+.PHONY: flat-timing flat-timing-eco flat-timing-placed idle-power
