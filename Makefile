@@ -73,7 +73,15 @@ ci:
 # the project's own target checks. A failing partition does not stop the
 # top's run, whose report is wanted too.
 signoff:
-	$(MAKE) -k signoff-strip_unit signoff-conv_engine views targets
+	$(MAKE) -k signoff-strip_unit signoff-conv_engine views targets signoff-eco
+
+# The late change after the frozen design: the ECO on the signed-off
+# partition, the sign-off of the changed partition and of the frozen top
+# with the changed partition's views, and flat timing across both
+signoff-eco: eco
+	signoff run signoff/strip_unit_eco.toml $(SIGNOFF_FLAGS) --out build/signoff_strip_unit_eco
+	signoff run signoff/conv_engine_eco.toml $(SIGNOFF_FLAGS) --out build/signoff_conv_engine_eco
+	$(MAKE) flat-timing-eco
 
 # Hand-off views of both levels: GDS, abstract, a timing view per corner,
 # netlist and parasitics, a stand-alone SDC per mode (build/LEVEL/handoff/)
@@ -109,6 +117,6 @@ signoff-conv_engine: abstract-strip_unit
 clean:
 	rm -rf $(LEVELS:%=build/%) build/signoff_*
 
-.PHONY: FORCE synth equiv validate ci signoff views targets clean early-place-strip_unit
+.PHONY: FORCE synth equiv validate ci signoff signoff-eco views targets clean early-place-strip_unit
 .PHONY: $(LEVELS:%=slvt-%) $(LEVELS:%=slvt-placed-%)
 .PHONY: $(LEVELS:%=synth-%) $(LEVELS:%=bench-%) $(LEVELS:%=early-%) $(LEVELS:%=signoff-%)
