@@ -49,40 +49,31 @@ bench prints the window of each (``busy_start_ns`` to ``busy_end_ns`` and
 standard-cell power in the idle window as a share of that in the busy one.
 Macro power is left out, as the target asks.
 
-``idle_power.py`` works in four steps:
+The figure compares standard-cell power over a slice of each window,
+simulated on both levels' routed netlists with the kit's cell models: 1 to
+5 us into the idle window and 6 to 10 us into the busy one. The netlists and
+the typical-corner SPEF are those of both levels' sign-off runs, copied into
+the output folder first, because a new sign-off run empties its own.
 
-1. It builds the bench in Verilator with SAIF tracing, under a top of its own
-   (``activity_trace.sv``) that leaves ``tb/`` untouched. Arrays of more than
-   64 entries are not traced, which keeps out the bench's memory model. The
-   engine holds every larger store in macros.
-2. It runs each test once untraced to read its window, then again traced over
-   exactly that window. The second run must print the same start time as the
-   first, or the script fails.
-3. ``activity_map.py`` carries the RTL activity onto the netlist. Synthesis
-   keeps the register names but no net names, so the activity of register bit
-   ``acc_q[3]`` in ``u_lanes`` goes to the output pin of the flop
-   ``u_lanes.acc_q[3]$_DFFE_PP_``, with high and low time swapped on a QN pin.
-   Memory and clock-gate pins take the activity of the same port of their
-   simulation model, and the level's ports that of the port. The result is a
-   SAIF file in the netlist's names.
-4. ``idle_power.tcl`` links the top with its four partitions, reads the
-   parasitics (each partition's SPEF by its instance path), reads each SAIF
-   with ``read_saif -scope activity_trace/bench/dut`` and sums the power of
-   the standard cells for the top and for each partition.
+1. ``idle_power.py`` builds the bench on the top's netlist with the
+   partition's, under a top of its own (``activity_trace.sv``) that leaves
+   ``tb/`` untouched, and runs each test once untraced to find its window.
+2. Each slice is traced twice from 10 ns before it, once to its start and
+   once to its end, because the simulator counts a toggle on every signal
+   that is high when tracing starts. ``activity_map.py`` subtracts the first
+   trace from the second and escapes the brackets of instance names, so that
+   ``read_saif`` matches them.
+3. ``idle_power.tcl`` links the top with its four partitions, reads each
+   partition's SPEF by its instance path, reads the activity of each slice
+   at the typical corner, counts every leaf pin by where its activity came
+   from and sums the standard cells' power for the top and each partition.
 
-Power is taken at the typical corner (TT Liberty), because the target is an
-average over a workload and not a worst case. The report
-(``build/targets/power/idle_power.rpt``) holds the annotation count and the
-power tables of both runs.
-
-Note that only flop outputs, macro and clock-gate pins and ports take their
-activity from the simulation, about 6% of all pins. Every combinational pin
-gets its activity by propagation from them, which assumes independent inputs
-and counts no glitches. The figure is therefore an estimate. About 1.7% of
-the flops find no register in the simulation (for example a register array
-that synthesis flattened to one vector, and the spare flops), and take
-propagated activity too. The gated clock is followed, because the output of
-each clock gate is annotated and the flops behind it take its activity.
+Power is taken at the typical corner (TT Liberty), the corner of sign-off's
+own power figure, because the target is an average over a workload and not
+a worst case. The script fails with exit 2 when fewer than 95% of leaf pins
+take simulated activity in either window, and writes
+``<test>_power.rpt`` and ``<test>_unannotated.txt`` beside its figures.
+Glitches are not counted, because the simulation has no cell delays.
 
 Flat timing
 -----------
@@ -93,7 +84,11 @@ session each. A session reads each level's netlist, links the top, reads the
 top's SPEF and each partition's SPEF with ``read_spef -path u_stripN``, and
 then the top's committed constraints (``constraints/conv_engine.<mode>.sdc``).
 The partitions' memories have a typical view alone, so the session derates
-them by 10%, as the partition's own constraints do.
+them by 10%, as the partition's own constraints do. The timer is the
+router's, with its term for gate inputs that switch together turned off by
+the hook that ``tools/`` passes (``TIMER_HOOK``), because sign-off's timer
+has no such term and the partition's own sign-off does not see it
+(runs/flat-3.rst).
 
 Its report (``build/targets/flat/flat_timing.rpt``) is a deliverable. It
 starts with a table of the worst setup and hold slack per mode and corner, and
@@ -115,34 +110,36 @@ and the report says so in its first line.
 Results on the routed databases
 -------------------------------
 
-These figures come from both levels' final netlists (the partition's route 4
-and the top's route 6) and the parasitics that their whole sign-off runs
-extracted.
+These figures come from the clean ``make signoff`` of commit 1797151
+(clean-2 in runs/signoff-3.rst): both levels' final netlists (the
+partition's route 4 and the top's route 8) and the parasitics that their
+whole sign-off runs extracted. Idle power is ``make idle-power`` of commit
+19f1b14, run afterwards on the same checkout and layouts.
 
 =======================================  ===========  =======  ====================================
 Measure                                  Figure       Result   Note
 =======================================  ===========  =======  ====================================
 SLVT, ``strip_unit`` routed              2.87%        pass     ``final.def``
-SLVT, ``conv_engine`` routed             3.59%        pass     ``final.def``
-Idle power, whole engine                 3.56%        pass     estimate: 5.9% of pins take
-                                                               simulated activity
-Flat setup, worst of four                +10.2 ps     pass     accumulator inside a partition
-Flat hold, worst of four                 +7.3 ps      pass     fast corner
+SLVT, ``conv_engine`` routed             4.33%        pass     ``final.def``
+Idle power, whole engine                 4.79%        pass     99.68% of pins from gate-level
+                                                               simulation, typical corner
+Flat setup, worst of four                +37.1 ps     pass     product lane inside a partition
+Flat hold, worst of four                 +10.8 ps     pass     fast corner
 =======================================  ===========  =======  ====================================
 
 ==========  ===========  =======  ======
 Part        Workload mW  Idle mW  Idle %
 ==========  ===========  =======  ======
-Top         12.88        4.14     32.18
-Partitions  111.22       0.28     0.25
-Engine      124.10       4.42     3.56
+Top         12.64        4.00     31.66
+Partitions  74.36        0.17     0.23
+Engine      87.00        4.17     4.79
 ==========  ===========  =======  ======
 
-The routed figures include the clock trees. The top still idles at about a
-third of its busy power, in the registers that no gate stops. The flat
-setup figure is 27 ps below the partition's own sign-off: in the flat tree
-the partition's launch and capture clocks for that accumulator path arrive
-57 ps apart, against 14 ps of skew in the partition alone (runs/flat-2.rst).
+The routed figures include the clock trees. The top still idles at about
+30% of its busy power, in the clock trees and the registers of the AXI
+master and the group sequencer, which no gate stops. The flat setup figure
+equals the partition's own sign-off margin, now that flat timing uses the
+sign-off timer's delay model (runs/flat-3.rst).
 
 Results on the placed databases
 -------------------------------
@@ -157,31 +154,11 @@ SLVT, ``strip_unit`` netlist             0.56%        pass     synthesis
 SLVT, ``conv_engine`` netlist            0.02%        pass     synthesis
 SLVT, ``strip_unit`` placed              2.82%        pass     timing repair adds SLVT
 SLVT, ``conv_engine`` placed             4.24%        pass
-Idle power, whole engine                 2.57%        pass     estimate, no clock tree yet
 Flat setup, worst of four                -1.155 ns    fail     ``presetn`` to ``irq``, a known
                                                                conflict of the bound and the
                                                                APB output delay
 Flat hold, worst of four                 -0.028 ns    fail     no hold repair yet, ideal clocks
 =======================================  ===========  =======  ====================================
-
-The idle power splits as follows (typical corner, placement parasitics).
-
-==========  ===========  =======  ======
-Part        Workload mW  Idle mW  Idle %
-==========  ===========  =======  ======
-Top         10.04        2.66     26.52
-Partitions  101.94       0.22     0.21
-Engine      111.98       2.88     2.57
-==========  ===========  =======  ======
-
-The partitions are almost pure leakage when idle, because their root gates
-are closed. The top on its own idles at a quarter of its busy power, nearly
-all of it in the clock pins of registers that no gate stops. The target is
-set for the engine as a whole, so the script judges the engine's share and
-prints the levels' shares beside it. The placed netlists have no clock tree, so the
-tree's own power is missing from both runs. The buffers ahead of each root
-gate will switch in the idle window too, and the figure must be taken again
-on the routed database.
 
 The flat timing at the placed stage gives these slacks in ps.
 
@@ -211,7 +188,9 @@ Each script was run once on input that must fail:
   components give ``FAIL`` and exit 2.
 * ``flat_timing.py`` given a partition SPEF that does not exist stops every
   session at its input check and gives ``FAIL`` and exit 2.
-* ``idle_power.py`` without its netlists gives ``FAIL`` and exit 2, and with
-  ``--limit 1`` on the placed databases gives ``FAIL`` and exit 1.
-* ``activity_map.py`` given the partition's scope for the top's netlist finds
-  no register and exits with 2.
+* ``idle_power.py`` with ``--scope activity_trace/bench`` annotates no leaf
+  pin (0.00% in both windows) and gives ``FAIL`` and exit 2, and with
+  ``--limit 4`` gives ``FAIL`` and exit 1.
+* ``activity_map.py`` given the idle trace with its baseline swapped, or with
+  the workload's baseline, stops at the first net that does not fit the
+  window and exits with 2.

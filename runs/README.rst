@@ -296,3 +296,80 @@ column.
      - n/a
      - n/a
      - signoff-top-2.rst
+   * - route-7
+     - d1d7ee9
+     - conv_engine
+     - GDS (scan re-stitched after the tree)
+     - +42.0 (sign-off +75.8)
+     - 0
+     - +10.2 (sign-off +8.0 at FF)
+     - 0
+     - 0
+     - 4,749 (26,649 cells)
+     - top-scan-order.rst
+   * - flat-3
+     - d1d7ee9
+     - both
+     - flat timing traced, joint-switching term off
+     - +27.5 (+10.2 with the term)
+     - n/a
+     - +7.3 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - flat-3.rst
+   * - clean-1
+     - d1d7ee9
+     - both
+     - ``make signoff`` from a clean checkout (top fails slew and port skew)
+     - partition +37.1, top +75.8 (sign-off)
+     - 0
+     - partition +12.1, top +8.0 (FF)
+     - 0
+     - 0
+     - as route-4 and route-7
+     - signoff-3.rst
+   * - route-8
+     - 1797151
+     - conv_engine
+     - GDS, whole sign-off (SIGNOFF PASS, clean-2)
+     - +34.3 (sign-off +80.5)
+     - 0
+     - +10.6 (sign-off +8.7 at FF)
+     - 0
+     - 0
+     - 4,774 (26,812 cells)
+     - top-scan-order.rst, signoff-3.rst
+   * - clean-2
+     - 1797151
+     - both
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS at both levels
+     - partition +37.1, top +80.5
+     - 0
+     - partition +12.1, top +8.7 (FF)
+     - 0
+     - 0
+     - 5,722 and 4,774
+     - signoff-3.rst
+   * - idle-1
+     - d4d013c
+     - both
+     - idle power from gate-level activity (route-4 with route-6)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - idle-power.rst
+   * - eco-1
+     - d4d013c
+     - strip_unit
+     - rounding ECO on route-4, ``signoff run --only`` (16 checks pass)
+     - +31.9 (sign-off +37.1)
+     - 0
+     - +12.6 (sign-off +12.1)
+     - 0
+     - 0
+     - 125 of 38,527 instances changed
+     - eco-rounding.rst

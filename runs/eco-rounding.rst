@@ -157,6 +157,60 @@ check 45 s, GDS 12 s, the three partition views 23 s, the top's GDS merge
 32 s, equivalence with the RTL 17 s, about 3 minutes in all. The sign-off
 run with ``--only`` took 21 minutes.
 
+Whole sign-off of the changed partition
+---------------------------------------
+
+In the working build of commit 19f1b14, where the frozen partition is the
+route 4 that the clean run clean-2 signed off (same DEF), ``make eco`` made
+the changed partition and ``signoff run signoff/strip_unit_eco.toml
+--record`` judged it whole::
+
+   PASS  frozen       7 of 7 items passed, 303 s
+   PASS  gatesim      18 of 18 items passed, 1625 s
+   PASS  ir           2 of 2 items passed, 1893 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS strip_unit_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=====================================  ===============  ===============
+Sign-off figure                        strip_unit       strip_unit_eco
+=====================================  ===============  ===============
+Setup slack, func, SS (ps)             +37.1            +37.1
+Hold slack, FF (ps)                    +12.1            +12.1
+Static drop, VDD / VSS                 0.77% / 0.65%    0.77% / 0.65%
+Power, workload (mW)                   95.34            95.35
+Standard cells, placed                 38,515           38,623
+Cells added, removed, resized, moved   n/a              110, 2, 0, 0
+Changed instances (goal, at most 3%)   n/a              0.29%
+Frozen ports, pins, order, outline,    n/a              0 changes each
+placement, clock tree
+Lines and branches covered             100%, 100%       100%, 100%
+=====================================  ===============  ===============
+
+The bench of this run is the changed design's, with the rounding case
+(runs/eco-rounding-bench.rst), and its gate simulation ran on the ECO
+netlist.
+
+Flat timing with the changed partition
+--------------------------------------
+
+``scripts/flat_timing.py`` with the timer-model hook, on the top's route 8
+(the netlist and SPEF of clean-2's top sign-off) and the changed
+partition's netlist and SPEF from the run above (``build/targets/flat_eco``;
+``make flat-timing-eco`` runs the same on the changed top's own sign-off
+outputs)::
+
+   mode   corner     setup      hold  boundary setup  boundary hold
+   func   slow        37.1      16.7            39.3           54.2
+   func   fast       224.0      10.8           224.0           17.4
+   shift  slow       642.3      16.7          5566.3           54.2
+   shift  fast       804.6      10.8          5751.0           17.4
+   PASS: worst setup slack 37.1 ps, worst hold slack 10.8 ps
+
+Against the frozen partition (clean-2) the figures move by at most 0.1 ps,
+except two fast-corner setup figures that other paths now set (214.7 to
+224.0 ps in ``func``, and 5,741.7 to 5,751.0 ps across the partition pins
+in ``shift``), both higher.
+
 What was not checked
 --------------------
 
@@ -178,7 +232,9 @@ What was not checked
   clean sign-off found as well (runs/top-scan-order.rst). On route 8 with
   the changed partition's views, ``signoff run signoff/conv_engine_eco.toml
   --only electrical,clocks,slack`` passed all three.
-* No whole sign-off of the changed partition or the changed top has run,
-  and flat timing with the changed partition was run only on route 7.
+* The changed top's whole sign-off: see the README for its state. None of
+  the ECO's sign-off runs has run from a clean ``make signoff``.
+* The project's own target scripts (SLVT share, scan shift, the reset check,
+  idle power) have not run on the changed netlists.
 * Sign-off takes no frozen table whose start is the final layout itself, so
   the top, whose DEF is the signed-off one, has none.

@@ -100,6 +100,27 @@ the registers, which treats the inputs of every gate as independent, put the
 partitions at 111.22 mW under the workload, half as much again as the
 74.36 mW measured now.
 
+On the clean run
+----------------
+
+The clean ``make signoff`` of 1797151 (clean-2, runs/signoff-3.rst) still
+ran the old estimate. On its checkout, brought to commit 19f1b14, ``make
+idle-power`` then read the same sign-off exports (route 4 of the partition
+and route 8 of the top) and took 10 minutes::
+
+   power: idle: 756813 of 759210 pins (99.68%) annotated from the simulation
+   part        workload mW   idle mW  idle %
+   top              12.638     4.002   31.66
+   partitions       74.359     0.169    0.23
+   engine           86.997     4.171    4.79
+   FIGURE idle_power_pct 4.79
+   PASS: idle standard-cell power is 4.79% of full load, limit 15%
+
+The top lost 6,348 cells since route 6, most of them delay cells of the hold
+repair, which took 0.7 mW
+off its busy power and 0.03 mW off its idle power. The share stays at
+4.79%.
+
 Checks that fail
 ----------------
 
@@ -118,9 +139,6 @@ Not checked
 Glitches are not counted, because the simulation has no delays. The
 workload is one 4 us slice, not the whole run, and its end-of-run checks do
 not run on the netlists here. Only the typical corner was run. Macro power
-is left out, as the target asks. The top's layout has changed since the
-sign-off that exported its netlist (its scan chains are stitched again after
-the clock tree), so the figure must be taken again after the top's next
-sign-off. The placed-database variant of this check was removed. A placed
+is left out, as the target asks. The placed-database variant of this check was removed. A placed
 netlist has no clock tree, which carries a third of the idle power, so its
 figure could not stand for the target.

@@ -7,19 +7,19 @@ conv_engine,bench_idle_start_ns,83.8
 conv_engine,bench_one_layer_tile_cycles,256
 conv_engine,bench_tile_cycles,256
 conv_engine,bench_two_layer_tile_cycles,256
-conv_engine,cell_area_um2,5174.86
+conv_engine,cell_area_um2,4773.89
 conv_engine,core_area_um2,109803
 conv_engine,die_area_um2,112765
 conv_engine,excepted_endpoints,1108
 conv_engine,exceptions,25
-conv_engine,hold_slack_ns,0.004954
+conv_engine,hold_slack_ns,0.008673
 conv_engine,max_delays_ns,0.943
 conv_engine,period_ns,0.943
-conv_engine,power_mw,458.359
-conv_engine,setup_slack_ns,0.065267
+conv_engine,power_mw,457.659
+conv_engine,setup_slack_ns,0.080506
 conv_engine,synth_cells,19170
 conv_engine,timed_endpoints,37288
-conv_engine,wire_length_um,696155
+conv_engine,wire_length_um,590279
 strip_unit,bench_busy_end_ns,417204
 strip_unit,bench_busy_start_ns,93.8
 strip_unit,bench_cycles,442323
@@ -40,3 +40,24 @@ strip_unit,setup_slack_ns,0.037097
 strip_unit,synth_cells,34206
 strip_unit,timed_endpoints,30622
 strip_unit,wire_length_um,315173
+strip_unit_eco,bench_busy_end_ns,417204
+strip_unit_eco,bench_busy_start_ns,93.8
+strip_unit_eco,bench_cycles,442323
+strip_unit_eco,bench_idle_end_ns,23453.8
+strip_unit_eco,bench_idle_start_ns,83.8
+strip_unit_eco,bench_one_layer_tile_cycles,256
+strip_unit_eco,bench_tile_cycles,256
+strip_unit_eco,bench_two_layer_tile_cycles,256
+strip_unit_eco,cell_area_um2,5732.68
+strip_unit_eco,core_area_um2,18054
+strip_unit_eco,die_area_um2,19240
+strip_unit_eco,eco_changed_percent,0.290796
+strip_unit_eco,excepted_endpoints,0
+strip_unit_eco,exceptions,2
+strip_unit_eco,hold_slack_ns,0.012112
+strip_unit_eco,period_ns,0.943
+strip_unit_eco,power_mw,95.3478
+strip_unit_eco,setup_slack_ns,0.037097
+strip_unit_eco,synth_cells,34459
+strip_unit_eco,timed_endpoints,30622
+strip_unit_eco,wire_length_um,316499

@@ -1,0 +1,332 @@
+Integration notes
+=================
+
+The engine reaches the chip as one hard block, ``conv_engine``, of 424.440 x
+265.680 um. It holds its own spine logic and eight weight macros and the
+four placements of the hardened partition ``strip_unit``, which are already
+placed, powered and clocked inside it. The chip places the block with its
+north edge towards the NoC, feeds its M9 supply straps from the bumps,
+brings ``clk`` and ``pclk`` to its north edge and times it with the views
+below. We give the partition's own figures as well, because flat timing, a
+later ECO and the power grid of the top all reach into it. What the ports
+and registers do is in doc/interface.rst and is not repeated here.
+
+The figures below come from the layouts that the clean ``make signoff``
+of commit 1797151 signed off (clean-2 in runs/signoff-3.rst): the
+partition's route 4 and the top's route 8. Where a figure comes from
+another run or from a view, the text says which.
+
+Views
+-----
+
+``make views`` writes every view of both levels from a clean checkout, and
+``make handoff`` adds the constraints that we hand over with them. All paths
+are under ``build/``.
+
+===========  ======================================  ==========================================
+View         File                                    Notes
+===========  ======================================  ==========================================
+Layout       ``<level>/final.gds``                   the top's includes the partition; the
+                                                     memories' cells are empty
+Abstract     ``<level>/<level>.lef``                 pins, supply straps, obstructions
+Timing       ``<level>/<level>_<corner>.lib``        slow, typical and fast
+Netlist      ``<level>/final.v``, ``final_pg.v``     the second with supply connections
+Parasitics   ``<level>/final.spef``                  extracted from the routed layout
+Constraints  ``<level>/handoff/<level>.<mode>.sdc``  ``func`` and ``shift``, every value
+                                                     resolved (see below)
+===========  ======================================  ==========================================
+
+The corners are those of the kit's libraries: slow is SS at 0.63 V and
+100 C, typical TT at 0.7 V and 25 C, fast FF at 0.77 V and 0 C. The
+memories have a typical view only, which serves every corner under a
+derate of 10% each way.
+
+Pin order
+---------
+
+The tables are generated from each level's abstract by
+``make pin-tables`` (``scripts/pin_table.py``), which fails if a pin of the
+abstract is left out. A position is the centre of the pin along its edge,
+from the lower-left corner of the die in the master orientation. A row gives
+a bus's index range in the order of the edge.
+
+.. include:: pins_conv_engine.rst
+
+Every partition port is on the west edge of the master orientation. At the
+top, ``u_strip1`` and ``u_strip3`` are placed R0 on the east side of the
+spine, and ``u_strip0`` and ``u_strip2`` are mirrored (MY) on the west side,
+so that all ports face the spine. Mirroring moves the pins to the east edge
+and keeps their positions along it.
+
+.. include:: pins_strip_unit.rst
+
+Clocks
+------
+
+``clk`` and ``pclk`` enter on the north edge above the spine, ``clk`` at
+mid-edge, and are buffered inside the block, so the chip drives each with
+one pin load and sees the block's insertion delay. The block's port budgets
+count from the mean arrival of each clock at the block's registers (next
+section), so the chip must clock the NoC's and the APB bridge's registers
+later than the block's clock pin by about that mean, or give the difference
+out of its own budget.
+
+=========  ==========================  ==========================  ==========================
+Corner     ``clk``, mean at registers  ``clk`` at partition pins   ``pclk``, mean at registers
+=========  ==========================  ==========================  ==========================
+slow       358.2 ps                    140.7 to 172.2 ps           65.8 ps
+typical    265.3 ps                    107.4 to 131.3 ps           48.2 ps
+fast       213.0 ps                    88.4 to 108.2 ps            38.2 ps
+=========  ==========================  ==========================  ==========================
+
+The means are printed by ``make handoff`` in clean-2 (the log beside each
+SDC). The arrivals at the partitions' ``clk`` pins (early to late, with the
+5% derates) were read in a session with the top's hand-off SDC on route 7,
+whose clock tree cells are those of route 8 (same names, cells and
+places).
+
+Clock gating sits at the roots. In the top, ``u_gate_weights``,
+``u_gate_broadcast`` and ``u_gate_dma`` are placed in the band between the
+weight banks, and each of the 32 entries of the AXI output FIFOs has a gate
+of its own. Each partition has one gate, ``u_clock_gate``, 52 um in from
+its pin edge and level with its ``clk`` pin, and every register and memory
+of the partition is clocked through it. Its enable is the port
+``clk_en``, which the group sequencer drives, and ``scan_en`` forces it
+open.
+
+The partition's timing views carry its insertion delay from ``clk`` to its
+registers as a function of the slew at ``clk``. At the top that slew is
+about 29 ps at the slow corner, 22 ps at the typical and 19 ps at the fast.
+
+=========  =================================  ==============================
+Corner     Insertion at 20 ps of clock slew   Mean of the partition alone
+=========  =================================  ==============================
+slow       187.8 to 217.9 ps                  209.8 ps
+typical    138.5 to 162.2 ps                  152.8 ps
+fast       110.6 to 130.5 ps                  120.9 ps
+=========  =================================  ==============================
+
+The insertion is the rising edge's ``min_clock_tree_path`` to
+``max_clock_tree_path`` of ``strip_unit_<corner>.lib``, and the mean is that
+of the partition's own hand-off session. The top's tree builder reads the
+slow view and balances the partition's registers against its own, which
+is why the partition pins are clocked about 200 ps before the top's mean.
+
+Timing constraints
+------------------
+
+The project's SDC (``constraints/<level>.<mode>.sdc``) counts every port
+budget from the mean clock arrival at the registers of the routed tree. It
+measures that arrival with ``at_mean_arrival``, a procedure that it sources
+from the sign-off installation (``/opt/signoff/sdc.tcl``) and that a chip
+team does not have. ``make handoff`` therefore reads the routed netlist,
+its SPEF and the project's SDC in OpenROAD with all three corners loaded,
+and writes what the timer then holds with ``write_sdc``. In the result
+every port delay refers to one register clock pin (``-reference_pin``), the
+one whose arrival is nearest the mean at all three corners, so the budgets
+follow the tree at every corner without that procedure. The file states
+its units (ps and fF) and sets the clocks propagated, so it is meant for
+the routed netlist, in which that register exists.
+
+Each file is then read back in a session of its own, where the procedure
+is not loaded. The check fails on any message while the file is read, on
+any ``source`` or use of the procedure in it, and on any slack that
+differs from what the project's SDC gave on the same netlist: the worst
+setup and hold slack at each corner and the worst path from every input
+port and into every output port. It was seen to fail on a copy that still
+sources a file that is missing, on the project's SDC itself (where the
+sign-off installation is present), on copies with a pin or a port that
+matches nothing, and on a copy without the setup budget of
+``out_data[3]``, whose worst slacks were unchanged.
+
+===============  =========  ===============  ===============  ===============  ======
+Level            Mode       Slow (ps)        Typical (ps)     Fast (ps)        Slacks
+===============  =========  ===============  ===============  ===============  ======
+``strip_unit``   ``func``   +31.9, +31.9     +173.2, +21.4    +215.3, +12.6    2,568
+``strip_unit``   ``shift``  +5,633.7, +31.9  +5,737.8, +21.4  +5,796.4, +12.6  2,568
+``conv_engine``  ``func``   +83.0, +17.0     +182.9, +15.7    +231.8, +10.6    2,746
+``conv_engine``  ``shift``  +636.5, +17.0    +745.8, +15.7    +802.2, +10.6    2,740
+===============  =========  ===============  ===============  ===============  ======
+
+Each cell gives the worst setup and hold slack, the same with both files,
+and the last column counts the slacks that were compared.
+
+These are slacks on the flow's own extraction, which differs a little from
+sign-off's (+37.1 ps of setup in the partition and +80.5 ps in the top).
+
+Note that the kit's clock gates give their falling arc a condition that is
+true whenever ``scan_en`` holds the gate open, and OpenSTA then drops the
+rising arc, which has none. In ``shift`` no clock edge would reach a
+register behind a gate, and every register path would go untimed without a
+message. ``make handoff`` reads the sequential cells from a copy without
+that condition, as sign-off does, and a chip that times the block in
+OpenSTA must do the same.
+
+Budgets at the top
+~~~~~~~~~~~~~~~~~~
+
+==================================  ====================  ============================
+Ports                               ``func``              ``shift``
+==================================  ====================  ============================
+``m_axi_*``, ``scan_in/out[19:0]``  470 ps on ``clk``     4.0 ns on ``clk``
+``s_apb_*``, ``irq``                2.0 ns on ``pclk``    4.0 ns on ``pclk``
+``scan_in[20]``, ``scan_out[20]``   470 ps on ``pclk``    4.0 ns on ``pclk``
+``rst_n``, ``presetn``              at most 943 ps, no    4.0 ns, on ``clk`` and
+                                    hold check            ``pclk``
+==================================  ====================  ============================
+
+Budgets are the external delay each way, with a minimum of 0, a
+``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output.
+
+Budgets of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's budgets stand in its sign-off configuration
+(``signoff/strip_unit.toml``) and in its SDC, and the top's sign-off holds
+the top to them.
+
+=========================  =========================  ==========================
+Ports                      ``func``                   ``shift``
+=========================  =========================  ==========================
+every port but ``clk_en``  0 to 566 ps, in and out    0 to 4.0 ns, in and out
+``clk_en``                 0 to 360 ps, in            0 to 4.0 ns, in
+=========================  =========================  ==========================
+
+Every port but ``clk_en`` has a register at the pin, and the top's partner
+register sits within 25 um of it (22.1 um at most in the placed top). The
+top takes 60% of the period, which must cover its own clock skew against
+the partition's mean and the wire, and the partition keeps 40% for the path
+from the pin to its register and the hold buffers there. The minimum of 0
+takes the top's partner registers to be clocked at the partition's mean
+arrival. A partner that launches earlier, or captures later, than that
+eats into the partition's hold margin.
+
+``clk_en`` ends on the root gate, which is clocked about one insertion
+delay before the registers. From the mean that leaves about 600 ps (943 ps
+less 250 ps of insertion, 60 ps of gate setup and 28 ps of uncertainty),
+and the top takes 60% of it. The routed partition keeps 216.7 ps of setup
+on ``clk_en`` at the slow corner. Against the other budgets it keeps at least
+89.2 ps of setup (into ``out_data[3]``) and 13.6 ps of hold (from
+``cfg_layers[1]``, fast corner) at its ports. These slacks come from the
+writing session of ``make handoff``.
+
+Flat timing of both levels with extracted parasitics (clean-2,
+runs/flat-3.rst) meets in both modes at the slow and fast corners: +37.1 ps
+of setup and +10.8 ps of hold, and +39.2 ps and +17.4 ps on the paths across
+partition pins.
+
+Power
+-----
+
+The block's supply pins are the M9 straps in the table of its pins, 0.96 um
+wide on a 2.92 um pitch, VDD and VSS alternating. Sign-off feeds them at
+flip-chip bump sites with each rail on a 40 um pitch both ways, VDD and VSS
+in alternate rows of the same columns, the first VDD bump at
+(32.22, 12.84) um and the first VSS bump at (32.22, 32.84) um, with the
+feed spread along the straps under each 16 um pad
+(``signoff/conv_engine.sources.toml``). The chip's bump plan must give at
+least these sites, or the drop below no longer holds.
+
+Inside the block each partition is fed from the top's M7. Over every
+partition the top lays a lattice centred on the partition with a pitch of
+9.771 um, with a 0.64 um VDD strap on each lattice line and a 0.544 um VSS
+strap 1.2 um to each side. In the partition's own coordinates the lines are
+at x = 8.391 + 9.771 k um for k = 0 to 14, symmetric about the centre
+(76.788 um), so a mirrored partition lands on the same points. The landings
+on the partition's M6 straps are the partition's feed points in sign-off,
+2,025 for VDD and 4,050 for VSS (``signoff/strip_unit.sources.toml``). A
+grid that changes the lattice must rewrite that file
+(``scripts/supply_sources.py``) and rerun the partition's sign-off.
+
+The specification allows 3% of static drop per rail. The drops of the two
+levels add, so the budget is split between them. Sign-off judges the drop
+at the typical corner (0.7 V) with the workload's power: 95.3 mW in each
+partition and 457.7 mW for the whole block.
+
+=============  ==============  ==============  ==============
+Level          Budget          VDD             VSS
+=============  ==============  ==============  ==============
+strip_unit     1.0% (7 mV)     0.77%           0.65%
+conv_engine    2.0% (14 mV)    1.11%           1.00%
+Sum            3%              1.88%           1.65%
+=============  ==============  ==============  ==============
+
+The 3% is counted from the bumps. The drop in the package and the chip's
+own grid above the bumps is not part of it.
+
+Keep-outs and routing layers
+----------------------------
+
+The block's abstract obstructs M1 to M9 over the whole die, so no chip
+signal crosses it and the chip's own straps stop at its edge. Inside the
+block signals route on M2 to M7. Each partition's abstract obstructs M1
+to M6 over its whole die, so top-level wires cross a partition on M7 only,
+between the lattice straps, and M8 and M9 carry the top's power mesh. The
+partitions keep a 1.08 um halo, and the plain channel between the north and
+the south partition of each pair is 10.46 um (the specification allows at
+most 12 um) and holds no cells. A partition may be placed R0 or MY only,
+at a height that is a whole number of 0.192 um, so that its M4 and M6 pins
+sit on the top's tracks.
+
+Scan and test
+-------------
+
+In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks run
+at 10 ns. ``test_mode`` bypasses the two reset synchronizers, so the tester
+drives ``rst_n`` and ``presetn`` like any other input, and ``scan_en``
+opens every clock gate whatever its enable. The test ports are on the
+south edge of the spine. Every chain stays in one clock domain, and
+because the kit's scan flop has only ``QN`` each stage inverts, so a chain
+of odd length returns its pattern inverted.
+
+===============  ========  ========  =======================================  ================
+Level            Chains    Clock     Flops                                    Length
+===============  ========  ========  =======================================  ================
+``conv_engine``  0 to 15   ``clk``   chain ``4p + q`` is partition ``p``'s     1,798 to 1,799
+                                     chain ``q``
+``conv_engine``  16 to 19  ``clk``   the top's own                            1,968 to 1,972
+``conv_engine``  20        ``pclk``  the top's own                            152
+``strip_unit``   0 to 3    ``clk``   the partition's                          1,798 to 1,799
+===============  ========  ========  =======================================  ================
+
+The chain lengths are those that stitching wrote beside each netlist
+(``scan_chains.txt``), and ``make scan-shift`` shifts a pattern through
+every chain of the routed netlists (doc/verification.rst).
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and is also the ARESETn of the AXI
+link, so the chip must reset the NoC port with it. ``presetn`` resets the
+``pclk`` domain alone. Both may be asserted at any time, asynchronously,
+and each leaves reset through a two-flop synchronizer of its own domain,
+so their release needs no timing against the clocks. The block bounds the reset
+paths to one core period in ``func``. What each reset alone does at the
+ports is in doc/interface.rst (Resets).
+
+Inside the block the partitions' ``rst_n`` is synchronous and registered
+at the pin. The top drives it from the core's synchronized reset through
+the port register beside each partition, and holds every ``clk_en`` high
+during reset and for four cycles after it, so that every partition
+register sees the reset clocked.
+
+Known weak points
+-----------------
+
+* Hold at the top's fast corner is 8.7 ps, on the input ``scan_in[16]``
+  into the first register of its chain. The budget takes an input to change
+  no earlier than the block's mean clock arrival, so a tester or NoC
+  register clocked ahead of it eats into that margin.
+* Flat timing runs the router's timer without its term for gate inputs
+  that switch together, because sign-off's timer has none
+  (runs/flat-3.rst). With that term, a partition's accumulator loop keeps
+  10.2 ps of setup instead of 65.2 ps.
+* The memories have no layout in the kit. Their cells are empty in the
+  GDS, and power and drop rest on their Liberty power plus the
+  specification's figures.
+* Antennas are not judged, because the kit has no antenna rules.
+* The hand-off SDC names one reference register for all corners, while
+  sign-off times one corner a session and picks the register nearest that
+  corner's mean. In such sessions on the flow's extraction of routes 4
+  and 7 the port slacks moved by up to 0.2 ps in the partition and 1.5 ps
+  at the top. The file was not timed on sign-off's own extraction.
