@@ -91,7 +91,7 @@ First review
        partition's sources at the M7 landing vias.
      - whole sign-off of both levels with those sources
        (``signoff/*.sources.toml``): the partition drops 0.77% (VDD) and
-       0.65% (VSS), the top 1.27% and 1.13%; the first runs, fed over every
+       0.65% (VSS), the top 1.11% and 1.00% (clean-2); the first runs, fed over every
        supply pin, had missed with 1.50% and 2.47%
    * - B3
      - Utilization counted pin channels that hold no tapped rows: 3,300 um2
@@ -164,5 +164,5 @@ Second review
      - The top's sign-off configuration loads each partition with its full
        workload power, macros included, at its supply pins.
      - whole sign-off of the top: with each partition drawing its own
-       run's 95.3 mW at its supply pins the top drops 1.27% (VDD) and 1.13% (VSS) against 2.0%; without
+       run's 95.3 mW at its supply pins the top drops 1.11% (VDD) and 1.00% (VSS) against 2.0% (clean-2); without
        that load the first grid had read 0.99%

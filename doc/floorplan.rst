@@ -258,14 +258,14 @@ own run. runs/power-grid.rst has the grids that were tried.
 Level         Power (mW)  VDD                VSS                Budget
 ============  ==========  =================  =================  ============
 strip_unit    95.3        5.4 mV (0.77%)     4.6 mV (0.65%)     7 mV (1.0%)
-conv_engine   458         8.9 mV (1.27%)     7.9 mV (1.13%)     14 mV (2.0%)
+conv_engine   458         7.8 mV (1.11%)     7.0 mV (1.00%)     14 mV (2.0%)
 ============  ==========  =================  =================  ============
 
-The figures are sign-off's, from the whole runs of the partition's route 4
-and the top's route 6. The sum of both levels is 2.04% on VDD and 1.78% on
-VSS, inside the 3% per rail. At the top the worst points are clock leaf
-buffers at the north end of the spine; the partitions' centres drop 2.2 to
-3.2 mV on VDD and 5.0 to 5.3 mV on VSS. The flow's own estimate after
+The figures are sign-off's, from the clean run clean-2 (the partition's
+route 4 and the top's route 8). The sum of both levels is 1.88% on VDD and
+1.65% on VSS, inside the 3% per rail. At the top the worst points are clock leaf
+buffers at the north end of the spine. In the top's route 6 the
+partitions' centres dropped 2.2 to 3.2 mV on VDD and 5.0 to 5.3 mV on VSS. The flow's own estimate after
 placement (``make ir-estimate-<level>``) uses the place-and-route tool's
 solver, which joins a macro's bars to the grid differently and reads the
 partition at 1.75%.
