@@ -373,3 +373,14 @@ column.
      - 0
      - 125 of 38,527 instances changed
      - eco-rounding.rst
+   * - eco-2
+     - 19f1b14
+     - both
+     - changed partition and changed top, whole sign-off (SIGNOFF PASS both), flat timing
+     - partition +37.1, top +80.5, flat +37.1
+     - 0
+     - partition +12.1, top +8.7, flat +10.8 (FF)
+     - 0
+     - 0
+     - 5,733 and 4,774
+     - eco-rounding.rst

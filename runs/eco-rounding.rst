@@ -190,6 +190,25 @@ The bench of this run is the changed design's, with the rounding case
 (runs/eco-rounding-bench.rst), and its gate simulation ran on the ECO
 netlist.
 
+Whole sign-off of the changed top
+---------------------------------
+
+Then ``signoff run signoff/conv_engine_eco.toml --record`` judged the
+frozen top (route 8, the DEF that clean-2 signed off) with the changed
+partition's GDS, abstract and timing views, and with the changed
+partition's own run for its power::
+
+   PASS  gatesim      18 of 18 items passed, 539 s
+   PASS  slack        42 of 42 items passed, 249 s
+   PASS  clocks       16 of 16 items passed, 572 s
+   PASS  ir           2 of 2 items passed, 1720 s
+   SIGNOFF PASS conv_engine_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal the frozen top's in clean-2 within rounding: setup
++80.5 ps, hold +8.7 ps at FF, drop 1.11% (VDD) and 1.00% (VSS), port skew
+25.2 ps, clock slew 47.9 ps, power 457.70 mW against 457.66 mW. The top has
+no ``[frozen]`` table (see below).
+
 Flat timing with the changed partition
 --------------------------------------
 
@@ -232,8 +251,7 @@ What was not checked
   clean sign-off found as well (runs/top-scan-order.rst). On route 8 with
   the changed partition's views, ``signoff run signoff/conv_engine_eco.toml
   --only electrical,clocks,slack`` passed all three.
-* The changed top's whole sign-off: see the README for its state. None of
-  the ECO's sign-off runs has run from a clean ``make signoff``.
+* None of the ECO's sign-off runs has run from a clean ``make signoff``.
 * The project's own target scripts (SLVT share, scan shift, the reset check,
   idle power) have not run on the changed netlists.
 * Sign-off takes no frozen table whose start is the final layout itself, so

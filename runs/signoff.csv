@@ -20,6 +20,27 @@ conv_engine,setup_slack_ns,0.080506
 conv_engine,synth_cells,19170
 conv_engine,timed_endpoints,37288
 conv_engine,wire_length_um,590279
+conv_engine_eco,bench_busy_end_ns,417204
+conv_engine_eco,bench_busy_start_ns,93.8
+conv_engine_eco,bench_cycles,442323
+conv_engine_eco,bench_idle_end_ns,23453.8
+conv_engine_eco,bench_idle_start_ns,83.8
+conv_engine_eco,bench_one_layer_tile_cycles,256
+conv_engine_eco,bench_tile_cycles,256
+conv_engine_eco,bench_two_layer_tile_cycles,256
+conv_engine_eco,cell_area_um2,4773.89
+conv_engine_eco,core_area_um2,109803
+conv_engine_eco,die_area_um2,112765
+conv_engine_eco,excepted_endpoints,1108
+conv_engine_eco,exceptions,25
+conv_engine_eco,hold_slack_ns,0.008673
+conv_engine_eco,max_delays_ns,0.943
+conv_engine_eco,period_ns,0.943
+conv_engine_eco,power_mw,457.702
+conv_engine_eco,setup_slack_ns,0.080506
+conv_engine_eco,synth_cells,19170
+conv_engine_eco,timed_endpoints,37288
+conv_engine_eco,wire_length_um,590279
 strip_unit,bench_busy_end_ns,417204
 strip_unit,bench_busy_start_ns,93.8
 strip_unit,bench_cycles,442323

@@ -28,7 +28,7 @@ that run unless the row names another.
 
 The late change (half-to-even rounding, an ECO on the signed-off partition)
 is specified, modelled and tested, and its layout stage runs from make
-(`make eco`), but it is **not signed off**: its changed partition passed a whole sign-off (SIGNOFF PASS) and flat timing with it passed, but in the working build, not yet from a clean `make signoff`, and the changed top's whole sign-off was still running at this commit (runs/eco-rounding.rst). Release 1.0 has not
+(`make eco`), but it is **not signed off**: the changed partition and the frozen top with the changed partition's views each passed a whole sign-off (SIGNOFF PASS, `strip_unit_eco` and `conv_engine_eco`) and flat timing with the changed partition passed, but in the working build of 19f1b14, not yet from a clean `make signoff` (runs/eco-rounding.rst). Release 1.0 has not
 been made.
 
 | Target | Limit | Measured | Run |
@@ -52,12 +52,12 @@ been made.
 | Scan shift, reset check | every chain, no unknown control output | 4 and 21 chains shift, and end to end through the partitions; no unknown control output at either level | clean-2, `scripts/scan_shift.py`, `scripts/reset_xcheck.py` |
 | Hand-off SDC | stands alone | both levels and modes read back without the sign-off helper, 0 slacks differ | clean-2, `make views` |
 | Channels between partitions | at most 12 um | 10.5 um | floorplan check |
-| Late change (rounding ECO) | at most 3% of instances, frozen outline, pins and top | 125 of 38,527 instances (0.32%), outline, pins and clock tree unchanged; not signed off | `make eco` in the working build (runs/eco-rounding.rst) |
+| Late change (rounding ECO) | at most 3% of instances, frozen outline, pins and top | 110 added, 2 removed, 0 resized or moved (0.29% by sign-off's count), outline, pins and clock tree unchanged; SIGNOFF PASS at both levels, flat +37.1/+10.8 ps, not from a clean run | eco-1 and eco-2, working build of 19f1b14 (runs/eco-rounding.rst) |
 
 ### Open items
 
 - The rounding ECO: `make signoff` now applies the ECO and signs off the changed partition, the changed top and flat timing after the frozen design, but that part has not yet run from a clean checkout; the project's own target scripts have not run on the changed netlists; the changed top has no `[frozen]` table, because sign-off refuses a frozen start equal to the final layout.
-- Release 1.0 (`signoff run --release`, tag) waits for the ECO's sign-off.
+- Release 1.0 (`signoff run --release`, tag) waits for a clean `make signoff` that includes the ECO.
 
 ### Known weak points
 
