@@ -94,13 +94,17 @@ to GDS, runs the whole sign-off of each (the partition first), writes both
 levels' hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and a
 stand-alone SDC per mode, under `build/<level>/`) and runs the project's own
 target checks (SLVT share, scan shift, the four-state reset check, flat
-timing, idle power); it runs outside CI and takes about two hours for the frozen design on this
-machine. `make signoff SIGNOFF_FLAGS=--record` also renews
-runs/signoff.csv. `make eco` applies the late change to a copy of the
-sources and to the signed-off partition (`eco/`, `tools/eco.mk`),
-`make eco-ci` runs the changed design's bench, coverage and mutants, and
-`make pictures` draws the two layout pictures. doc/integration.rst tells
-chip integration how to place, power, clock and time the block.
+timing, idle power). It then applies the late change (`make eco`, from the
+patches in `eco/` and `tools/eco.mk`), signs off the changed partition and
+the frozen top with the changed partition's views, and times both levels
+flat again. It runs outside CI. The frozen design's part took two hours on
+this machine (clean-2); the late change's sign-off runs took 53 and 37
+minutes in the working build, and that part has not yet run from a clean
+checkout. `make signoff SIGNOFF_FLAGS=--record` also renews
+runs/signoff.csv, `make eco-ci` runs the changed design's bench, coverage
+and mutants, and `make pictures` draws the two layout pictures.
+doc/integration.rst tells chip integration how to place, power, clock and
+time the block.
 
 ## Required tools
 
