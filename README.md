@@ -98,7 +98,7 @@ timing, idle power). It then applies the late change (`make eco`, from the
 patches in `eco/` and `tools/eco.mk`), signs off the changed partition and
 the frozen top with the changed partition's views, and times both levels
 flat again. It runs outside CI. The frozen design's part took two hours on
-this machine (clean-2); the late change's sign-off runs took 53 and 37
+this machine (clean-2); the late change's sign-off runs took 32 and 32
 minutes in the working build, and that part has not yet run from a clean
 checkout. `make signoff SIGNOFF_FLAGS=--record` also renews
 runs/signoff.csv, `make eco-ci` runs the changed design's bench, coverage
