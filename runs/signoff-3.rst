@@ -73,7 +73,7 @@ fewer cells, 400 um2 less cell area, 106,000 um less wire, 15.2 ps more
 setup slack and 3.7 ps more hold slack at the fast corner.
 
 The same run then wrote the hand-off views of both levels and ran the
-target scripts. Each hand-off SDC read back without the sign-off helper
+target scripts. Each hand-off SDC read back without the sign-off installation's procedures
 with no slack different from the project's SDC, and the pin tables came
 out identical to those in doc/. The whole run took 2 hours 1 minute of wall
 time (``/usr/bin/time``), about 53 minutes of it in each level's sign-off::

@@ -50,7 +50,7 @@ been made.
 | Static IR drop, both levels | 3% per rail | VDD 1.88%, VSS 1.65% | sum of the two rows above |
 | DRC, LVS, routing | sign-off | pass at both levels (antennas not judged: the kit has no antenna rules) | clean-2 |
 | Scan shift, reset check | every chain, no unknown control output | 4 and 21 chains shift, and end to end through the partitions; no unknown control output at either level | clean-2, `scripts/scan_shift.py`, `scripts/reset_xcheck.py` |
-| Hand-off SDC | stands alone | both levels and modes read back without the sign-off helper, 0 slacks differ | clean-2, `make views` |
+| Hand-off SDC | stands alone | both levels and modes read back without the sign-off installation's procedures, 0 slacks differ | clean-2, `make views` |
 | Channels between partitions | at most 12 um | 10.5 um | floorplan check |
 | Late change (rounding ECO) | at most 3% of instances, frozen outline, pins and top | 110 added, 2 removed, 0 resized or moved (0.29% by sign-off's count), outline, pins and clock tree unchanged; SIGNOFF PASS at both levels, flat +37.1/+10.8 ps, not from a clean run | eco-1 and eco-2, working build of 19f1b14 (runs/eco-rounding.rst) |
 
@@ -127,6 +127,6 @@ is ASAP7 from the OpenROAD flow's platform folder.
 | `flow/` | layout stages from floorplan to GDS, hand-off views, pictures |
 | `tools/` | tool-specific make includes and scripts |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `scripts/` | the project's own target checks, hand-off SDC and pin tables, ECO helpers |
+| `scripts/` | the project's own target checks, hand-off SDC and pin tables, the ECO's cone and frozen-parts scripts |
 | `eco/` | the late change as patches to a copy of the sources, and its make include |
 | `runs/` | the table of runs and a record of each |
