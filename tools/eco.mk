@@ -55,7 +55,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(call content,flow/gds.py)
 # Views for the top, each corner in a laypnr session of its own. The
 # abstract must keep the signed-off outline and pins: its part ahead of the
 # obstructions is compared line by line.
-$(ECO_BUILD)/strip_unit.lef $(ECO_BUILD)/strip_unit_slow.lib &: $(ECO_BUILD)/final.odb $(call content,flow/abstract.tcl) $(ECO_SETTINGS)
+$(ECO_BUILD)/strip_unit.lef $(ECO_BUILD)/strip_unit_slow.lib &: $(ECO_BUILD)/final.odb $(ECO_FROZEN)/strip_unit.lef $(call content,flow/abstract.tcl) $(ECO_SETTINGS)
 	env LEVEL=strip_unit BUILD_DIR=$(ECO_BUILD) THREADS=$(ECO_THREADS) PNR_HOOK='$(PNR_HOOK_strip_unit)' SDC=constraints/strip_unit.func.sdc \
 	  IN_DB=$(ECO_BUILD)/final.odb OUT_DB=$(ECO_BUILD)/strip_unit.lef \
 	  $(LAYPNR) -exit flow/abstract.tcl > $(ECO_BUILD)/strip_unit.log 2>&1 \
@@ -104,6 +104,56 @@ eco-equiv: $(ECO_BUILD)/final.v
 	  $(ECO_BUILD)/eq_final/in/findings.txt $(ECO_BUILD)/eq_final/job.yaml
 	cd $$(realpath $(ECO_BUILD)/eq_final) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h 'Verdict' eqcheck.out | cut -c 1-400; exit $$status
+
+# Views of the changed top for the hand-off. Its netlist and parasitics are
+# the frozen top's. Its abstract and timing views are written by laypnr from
+# the frozen top's database with the changed partition's views, one corner a
+# session, in a folder staged beside links to those views.
+# The finish stage writes all three with the netlist.
+$(ECO_TOP_BUILD)/final.v $(ECO_TOP_BUILD)/final_pg.v $(ECO_TOP_BUILD)/final.spef &: $(ECO_TOP_FROZEN)/final.v
+	@mkdir -p $(ECO_TOP_BUILD)
+	cp $(ECO_TOP_FROZEN)/final.v $(ECO_TOP_FROZEN)/final_pg.v $(ECO_TOP_FROZEN)/final.spef $(ECO_TOP_BUILD)/
+
+ECO_TOP_VIEWS := $(ECO_TOP_BUILD)/views
+ECO_TOP_BLOCK_VIEWS := $(ECO_BUILD)/strip_unit.lef $(foreach corner,slow typical fast,$(ECO_BUILD)/strip_unit_$(corner).lib)
+
+define eco_top_view
+	rm -rf $(ECO_TOP_VIEWS)/$(1)
+	mkdir -p $(ECO_TOP_VIEWS)/$(1)/conv_engine $(ECO_TOP_VIEWS)/$(1)/strip_unit
+	for view in $(ECO_TOP_BLOCK_VIEWS); do ln -s $$(realpath $$view) $(ECO_TOP_VIEWS)/$(1)/strip_unit/ || exit 1; done
+	env LEVEL=conv_engine BUILD_DIR=$(ECO_TOP_VIEWS)/$(1)/conv_engine THREADS=$(ECO_THREADS) CORNER=$(1) \
+	  PNR_HOOK='$(PNR_HOOK_conv_engine)' SDC=constraints/conv_engine.func.sdc \
+	  IN_DB=$(ECO_TOP_FROZEN)/final.odb OUT_DB=$(ECO_TOP_VIEWS)/$(1)/conv_engine.lef \
+	  $(LAYPNR) -exit flow/abstract.tcl > $(ECO_TOP_BUILD)/conv_engine_$(1).log 2>&1 \
+	  || { tail -n 30 $(ECO_TOP_BUILD)/conv_engine_$(1).log; exit 1; }
+	mv $(ECO_TOP_VIEWS)/$(1)/conv_engine_$(1).lib $(ECO_TOP_BUILD)/conv_engine_$(1).lib
+endef
+
+ECO_TOP_SETTINGS := $(call content,flow/load_corners.tcl flow/load.tcl flow/settings/conv_engine.tcl constraints/conv_engine.func.sdc \
+  $(PNR_HOOK_conv_engine))
+
+# The slow session also writes the abstract, which must equal the frozen
+# top's: the top's layout is unchanged.
+$(ECO_TOP_BUILD)/conv_engine.lef $(ECO_TOP_BUILD)/conv_engine_slow.lib &: $(ECO_TOP_FROZEN)/final.odb $(ECO_TOP_FROZEN)/conv_engine.lef \
+    $(ECO_TOP_BLOCK_VIEWS) $(call content,flow/abstract.tcl) $(ECO_TOP_SETTINGS)
+	$(call eco_top_view,slow)
+	mv $(ECO_TOP_VIEWS)/slow/conv_engine.lef $(ECO_TOP_BUILD)/conv_engine.lef
+	cmp $(ECO_TOP_FROZEN)/conv_engine.lef $(ECO_TOP_BUILD)/conv_engine.lef \
+	  || { echo "eco: the changed top's abstract differs from the frozen top's"; exit 1; }
+	@echo "eco: the changed top's abstract equals the frozen top's"
+
+$(ECO_TOP_BUILD)/conv_engine_typical.lib: $(ECO_TOP_FROZEN)/final.odb $(ECO_TOP_BLOCK_VIEWS) $(call content,flow/abstract.tcl) $(ECO_TOP_SETTINGS)
+	$(call eco_top_view,typical)
+
+$(ECO_TOP_BUILD)/conv_engine_fast.lib: $(ECO_TOP_FROZEN)/final.odb $(ECO_TOP_BLOCK_VIEWS) $(call content,flow/abstract.tcl) $(ECO_TOP_SETTINGS)
+	$(call eco_top_view,fast)
+
+# Every hand-off view of the changed design, both levels: GDS, abstract, a
+# timing view per corner, netlist, SPEF per corner and SDC per mode
+views-eco: eco-strip_unit eco-views eco-conv_engine $(ECO_TOP_BUILD)/final.v \
+  $(ECO_TOP_BUILD)/conv_engine.lef $(foreach corner,slow typical fast,$(ECO_TOP_BUILD)/conv_engine_$(corner).lib) handoff-eco
+
+.PHONY: views-eco
 
 eco-strip_unit: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds
 eco-views: $(ECO_BUILD)/strip_unit.lef $(ECO_BUILD)/strip_unit_typical.lib $(ECO_BUILD)/strip_unit_fast.lib

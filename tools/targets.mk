@@ -37,3 +37,14 @@ idle-power:
 	python3 scripts/idle_power.py --simulator "$(IDLE_SIMULATOR)" --timer "$(TARGETS_TIMER)" --out $(IDLE_POWER_OUT)
 
 .PHONY: flat-timing flat-timing-eco flat-timing-placed idle-power
+
+# Idle power of the changed design: both levels' netlists and parasitics from
+# the changed design's own sign-off runs, and the changed design's bench
+idle-power-eco:
+	python3 scripts/idle_power.py --simulator "$(IDLE_SIMULATOR)" --timer "$(TARGETS_TIMER)" \
+	  --top-netlist build/signoff_conv_engine_eco/layout/final.v --partition-netlist build/signoff_strip_unit_eco/layout/final.v \
+	  --top-spef build/signoff_conv_engine_eco/parasitics/TT.spef --partition-spef build/signoff_strip_unit_eco/parasitics/TT.spef \
+	  --top-report build/signoff_conv_engine_eco/report.json --partition-report build/signoff_strip_unit_eco/report.json \
+	  --design build/eco/src/designs/conv_engine.json --bench-include build/eco/src/tb --out build/targets/power_eco
+
+.PHONY: idle-power-eco
