@@ -69,19 +69,33 @@ ci:
 	$(MAKE) early-place-strip_unit
 	$(MAKE) early-conv_engine
 
-# Whole sign-off of both levels from their layouts, partition first, then
-# the project's own target checks. A failing partition does not stop the
-# top's run, whose report is wanted too.
+# Whole sign-off. Both levels are built to GDS from the frozen sources and
+# the late change is applied to the signed-off partition (make eco). The
+# changed design, which is what ships, is judged first: the changed
+# partition, the frozen top with the changed partition's views, flat timing
+# across both, the project's own target checks on the changed netlists and
+# the changed design's hand-off views. Then the frozen design is judged as
+# before: both levels, their views and their target checks. A failing run
+# does not stop the next one, whose report is wanted too.
 signoff:
-	$(MAKE) -k signoff-strip_unit signoff-conv_engine views targets signoff-eco
+	$(MAKE) -k signoff-eco targets-eco views-eco signoff-strip_unit signoff-conv_engine views targets
 
 # The late change after the frozen design: the ECO on the signed-off
 # partition, the sign-off of the changed partition and of the frozen top
-# with the changed partition's views, and flat timing across both
-signoff-eco: eco
-	signoff run signoff/strip_unit_eco.toml $(SIGNOFF_FLAGS) --out build/signoff_strip_unit_eco
-	signoff run signoff/conv_engine_eco.toml $(SIGNOFF_FLAGS) --out build/signoff_conv_engine_eco
+# with the changed partition's views, and flat timing across both.
+# ECO_SIGNOFF_FLAGS=--release runs these two as release runs.
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+signoff-eco: eco signoff/strip_unit.sources.toml signoff/conv_engine.sources.toml
+	signoff run signoff/strip_unit_eco.toml $(ECO_SIGNOFF_FLAGS) --out build/signoff_strip_unit_eco
+	signoff run signoff/conv_engine_eco.toml $(ECO_SIGNOFF_FLAGS) --out build/signoff_conv_engine_eco
 	$(MAKE) flat-timing-eco
+
+# Release 1.0 ships the changed design: both of its configurations, each
+# with the release bars, against runs/signoff.csv
+release: eco
+	signoff run signoff/strip_unit_eco.toml --release --out build/release_strip_unit_eco
+	signoff run signoff/conv_engine_eco.toml --release --out build/release_conv_engine_eco
 
 # Hand-off views of both levels: GDS, abstract, a timing view per corner,
 # netlist and parasitics, a stand-alone SDC per mode (build/LEVEL/handoff/)
@@ -106,6 +120,17 @@ $(LEVELS:%=slvt-placed-%): slvt-placed-%: build/%/5_dpl.def
 targets:
 	$(MAKE) -k slvt-strip_unit slvt-conv_engine scan-shift scan-shift-through reset-xcheck flat-timing idle-power
 
+# The same on the changed design, whose top layout is the frozen one (its
+# flat timing runs in signoff-eco)
+slvt-eco-strip_unit:
+	python3 scripts/slvt_share.py build/strip_unit_eco/final.def
+
+slvt-eco-conv_engine:
+	python3 scripts/slvt_share.py build/conv_engine_eco/final.def
+
+targets-eco:
+	$(MAKE) -k slvt-eco-strip_unit slvt-eco-conv_engine scan-shift-eco scan-shift-through-eco reset-xcheck-eco idle-power-eco
+
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
 
@@ -117,6 +142,7 @@ signoff-conv_engine: abstract-strip_unit
 clean:
 	rm -rf $(LEVELS:%=build/%) build/signoff_*
 
-.PHONY: FORCE synth equiv validate ci signoff signoff-eco views targets clean early-place-strip_unit
+.PHONY: FORCE synth equiv validate ci signoff signoff-eco release views views-eco targets targets-eco clean early-place-strip_unit
+.PHONY: slvt-eco-strip_unit slvt-eco-conv_engine
 .PHONY: $(LEVELS:%=slvt-%) $(LEVELS:%=slvt-placed-%)
 .PHONY: $(LEVELS:%=synth-%) $(LEVELS:%=bench-%) $(LEVELS:%=early-%) $(LEVELS:%=signoff-%)

@@ -19,27 +19,42 @@ another run or from a view, the text says which.
 Views
 -----
 
-``make views`` writes every view of both levels from a clean checkout, and
-``make handoff`` adds the constraints that we hand over with them. All paths
-are under ``build/``.
+``make views`` writes every view of both levels of the frozen design, and
+``make views-eco`` those of the changed design, which is what ships: the
+frozen top with the changed partition in all four placements (half-to-even
+rounding, doc/spec.rst). Both build from a clean checkout. All paths are
+under ``build/``; ``<dir>`` is ``<level>`` for the frozen design and
+``<level>_eco`` for the changed one.
 
-===========  ======================================  ==========================================
-View         File                                    Notes
-===========  ======================================  ==========================================
-Layout       ``<level>/final.gds``                   the top's includes the partition; the
-                                                     memories' cells are empty
-Abstract     ``<level>/<level>.lef``                 pins, supply straps, obstructions
-Timing       ``<level>/<level>_<corner>.lib``        slow, typical and fast
-Netlist      ``<level>/final.v``, ``final_pg.v``     the second with supply connections
-Parasitics   ``<level>/final.spef``                  extracted from the routed layout
-Constraints  ``<level>/handoff/<level>.<mode>.sdc``  ``func`` and ``shift``, every value
-                                                     resolved (see below)
-===========  ======================================  ==========================================
+===========  ============================================  ==========================================
+View         File                                          Notes
+===========  ============================================  ==========================================
+Layout       ``<dir>/final.gds``                           the top's includes the partition; the
+                                                           memories' cells are empty
+Abstract     ``<dir>/<level>.lef``                         pins, supply straps, obstructions
+Timing       ``<dir>/<level>_<corner>.lib``                slow, typical and fast, each written in a
+                                                           session with that corner alone
+Netlist      ``<dir>/final.v``, ``final_pg.v``             the second with supply connections
+Parasitics   ``<dir>/handoff/<level>_<corner>.spef``       extracted from the routed layout, one file
+                                                           per corner (see below)
+Constraints  ``<dir>/handoff/<level>.<mode>.sdc``          ``func`` and ``shift``, every value
+                                                           resolved (see below)
+===========  ============================================  ==========================================
 
 The corners are those of the kit's libraries: slow is SS at 0.63 V and
 100 C, typical TT at 0.7 V and 25 C, fast FF at 0.77 V and 0 C. The
 memories have a typical view only, which serves every corner under a
-derate of 10% each way.
+derate of 10% each way. The kit has one set of extraction rules for all
+corners, so the three SPEF files of a level hold the same extraction
+(``final.spef``) under each corner's name.
+
+In the changed design only the partition's layout and views differ from
+the frozen design's. The changed top's DEF, netlist and SPEF are the
+frozen top's; its GDS merges that DEF with the changed partition's GDS;
+its timing views are written again from the frozen top's database with the
+changed partition's timing views; its abstract is checked to equal the
+frozen top's, and the changed partition's abstract to keep the frozen
+outline and pins (``tools/eco.mk``), so the pin tables below serve both.
 
 Pin order
 ---------

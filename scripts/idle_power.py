@@ -87,7 +87,7 @@ def build_bench(inputs, args, out):
     """Builds the testbench on both levels' netlists, unless one was built
     before from the same command and the same sources."""
     os.makedirs(out, exist_ok=True)
-    with open("designs/conv_engine.json") as stream:
+    with open(args.design) as stream:
         design = json.load(stream)
     _, top_masters = read_netlist(inputs["top_netlist"], "conv_engine")
     _, partition_masters = read_netlist(inputs["partition_netlist"], "strip_unit")
@@ -104,7 +104,7 @@ def build_bench(inputs, args, out):
     binary = os.path.join(objects, "trace_bench")
     command = shlex.split(args.simulator) + BUILD_OPTIONS + [
         "-j", str(args.threads), "--Mdir", objects, "--top-module", "activity_trace", "-o", "trace_bench",
-        "-Itb", "-f", file_list]
+        "-I" + args.bench_include, "-f", file_list]
     digest = hashlib.sha256(" ".join(command).encode())
     for path in files:
         digest.update(sha256(path).encode())
@@ -229,6 +229,8 @@ def main():
     parser.add_argument("--top-report", default="build/signoff_conv_engine/report.json")
     parser.add_argument("--partition-report", default="build/signoff_strip_unit/report.json")
     parser.add_argument("--sdc", default="constraints/conv_engine.func.sdc")
+    parser.add_argument("--design", default="designs/conv_engine.json", help="design description that names the bench")
+    parser.add_argument("--bench-include", default="tb", help="folder of the bench's included files")
     parser.add_argument("--scope", default="activity_trace/bench/dut", help="the engine in the simulation")
     parser.add_argument("--find-ns", type=float, default=1000.0, help="untraced run to the busy start")
     parser.add_argument("--idle-offset-ns", type=float, default=1000.0, help="traced slice after the idle start")
