@@ -60,10 +60,12 @@ early-place-strip_unit: build/strip_unit/5_dpl.def
 	signoff run signoff/strip_unit.toml --early $< --out build/signoff_early_place_strip_unit
 
 # Everything that CI runs: the bench at both levels, the partition through
-# placement with its equivalence, floorplan and early checks, and the top's
-# early check on its netlist
+# placement with its equivalence, floorplan and early checks, the top's
+# early check on its netlist, and the changed design's bench, coverage and
+# mutants at both levels with the patched model's own checks
 ci:
 	$(MAKE) -j 3 bench-strip_unit bench-conv_engine place-strip_unit
+	$(MAKE) eco-ci
 	$(MAKE) equiv-place-strip_unit
 	$(MAKE) floorplan-check-strip_unit
 	$(MAKE) early-place-strip_unit
