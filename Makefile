@@ -94,10 +94,12 @@ signoff-eco: eco signoff/strip_unit.sources.toml signoff/conv_engine.sources.tom
 	$(MAKE) flat-timing-eco
 
 # Release 1.0 ships the changed design: both of its configurations, each
-# with the release bars, against runs/signoff.csv
-release: eco
-	signoff run signoff/strip_unit_eco.toml --release --out build/release_strip_unit_eco
-	signoff run signoff/conv_engine_eco.toml --release --out build/release_conv_engine_eco
+# with the release bars, against runs/signoff.csv. They write where
+# signoff-eco does, because the changed top's run reads the changed
+# partition's report for its power.
+release: eco signoff/strip_unit.sources.toml signoff/conv_engine.sources.toml
+	signoff run signoff/strip_unit_eco.toml --release --out build/signoff_strip_unit_eco
+	signoff run signoff/conv_engine_eco.toml --release --out build/signoff_conv_engine_eco
 
 # Hand-off views of both levels: GDS, abstract, a timing view per corner,
 # netlist and parasitics, a stand-alone SDC per mode (build/LEVEL/handoff/)
