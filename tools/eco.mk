@@ -161,3 +161,17 @@ eco-conv_engine: $(ECO_TOP_BUILD)/final.gds
 eco: eco-strip_unit eco-views eco-conv_engine eco-equiv
 
 .PHONY: eco eco-strip_unit eco-views eco-conv_engine eco-equiv
+
+# The changed partition's picture, its added cells highlighted, drawn by openroad
+doc/images/strip_unit_eco_routed.png: $(ECO_BUILD)/final.def $(ECO_FROZEN)/final.def $(call content,flow/eco_picture.tcl scripts/eco_added_cells.py)
+	python3 scripts/eco_added_cells.py $(ECO_FROZEN)/final.def $(ECO_BUILD)/final.def $(ECO_BUILD)/added_cells.txt
+	env QT_QPA_PLATFORM=offscreen DEF=$(ECO_BUILD)/final.def CELLS=$(ECO_BUILD)/added_cells.txt \
+	  PNG=$(ECO_BUILD)/strip_unit_eco_full.png \
+	  $(OPENROAD) -exit flow/eco_picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_BUILD)/picture.log; exit 1; }
+	@grep '^eco picture:' $(ECO_BUILD)/picture.log
+	convert $(ECO_BUILD)/strip_unit_eco_full.png -resize 800x -colors 64 $@
+
+eco-picture: doc/images/strip_unit_eco_routed.png
+
+.PHONY: eco-picture
