@@ -11,9 +11,14 @@ below. We give the partition's own figures as well, because flat timing, a
 later ECO and the power grid of the top all reach into it. What the ports
 and registers do is in doc/interface.rst and is not repeated here.
 
-The figures below come from the layouts that the clean ``make signoff``
-of commit 1797151 signed off (clean-2 in runs/signoff-3.rst): the
-partition's route 4 and the top's route 8. Where a figure comes from
+The chip receives the changed design (half-to-even rounding, release 1.0):
+the top's route 8 with the changed partition, route 4 of the partition
+with the rounding ECO. The figures below come from the clean ``make
+signoff`` of commit 60630ed (clean-3 in runs/signoff-4.rst), which judged
+the changed design and then the frozen one (the partition's route 4 alone
+and the top's route 8). The ECO touches only the requantizer of the
+partition, and every figure below is the same for both designs to the
+precision given, unless the text says otherwise. Where a figure comes from
 another run or from a view, the text says which.
 
 Views
@@ -95,7 +100,7 @@ fast       213.0 ps                    88.4 to 108.2 ps            38.2 ps
 =========  ==========================  ==========================  ==========================
 
 The means are printed by ``make handoff`` in clean-2 (the log beside each
-SDC). The arrivals at the partitions' ``clk`` pins (early to late, with the
+SDC); clean-3 wrote the same SDCs for both designs. The arrivals at the partitions' ``clk`` pins (early to late, with the
 5% derates) were read in a session with the top's hand-off SDC on route 7,
 whose clock tree cells are those of route 8 (same names, cells and
 places).
@@ -123,7 +128,8 @@ fast       110.6 to 130.5 ps                  120.9 ps
 
 The insertion is the rising edge's ``min_clock_tree_path`` to
 ``max_clock_tree_path`` of ``strip_unit_<corner>.lib``, and the mean is that
-of the partition's own hand-off session. The top's tree builder reads the
+of the partition's own hand-off session. The changed partition's views give
+the same insertion within 0.02 ps. The top's tree builder reads the
 slow view and balances the partition's registers against its own, which
 is why the partition pins are clocked about 200 ps before the top's mean.
 
@@ -164,7 +170,9 @@ Level            Mode       Slow (ps)        Typical (ps)     Fast (ps)        S
 ===============  =========  ===============  ===============  ===============  ======
 
 Each cell gives the worst setup and hold slack, the same with both files,
-and the last column counts the slacks that were compared.
+and the last column counts the slacks that were compared. The changed
+design's files (``make views-eco`` in clean-3) gave the same slacks to the
+tenth of a picosecond and the same counts, with 0 slacks different.
 
 These are slacks on the flow's own extraction, which differs a little from
 sign-off's (+37.1 ps of setup in the partition and +80.5 ps in the top).
@@ -225,10 +233,12 @@ on ``clk_en`` at the slow corner. Against the other budgets it keeps at least
 ``cfg_layers[1]``, fast corner) at its ports. These slacks come from the
 writing session of ``make handoff``.
 
-Flat timing of both levels with extracted parasitics (clean-2,
-runs/flat-3.rst) meets in both modes at the slow and fast corners: +37.1 ps
-of setup and +10.8 ps of hold, and +39.2 ps and +17.4 ps on the paths across
-partition pins.
+Flat timing of both levels with extracted parasitics meets in both modes
+at the slow and fast corners. With the changed partition (clean-3,
+``make flat-timing-eco``, runs/eco-rounding.rst): +37.1 ps of setup and
++10.8 ps of hold, and +39.3 ps and +17.4 ps on the paths across partition
+pins. The frozen design gave +37.1, +10.8, +39.2 and +17.4 ps (clean-2,
+runs/flat-3.rst).
 
 Power
 -----

@@ -141,6 +141,49 @@ master and the group sequencer, which no gate stops. The flat setup figure
 equals the partition's own sign-off margin, now that flat timing uses the
 sign-off timer's delay model (runs/flat-3.rst).
 
+Results on the changed design
+-----------------------------
+
+The changed design is the frozen top with the changed partition (half-to-even
+rounding, runs/eco-rounding.rst). ``make targets-eco`` runs the same scripts
+on its netlists: the SLVT share on ``build/strip_unit_eco/final.def`` and on
+the changed top's DEF (the frozen top's), scan shift and the reset check on
+the changed partition's netlist alone and in all four placements of the top,
+and idle power on both levels' netlists and parasitics from the changed
+design's own sign-off runs, with the changed design's bench. Flat timing of
+the changed design is ``make flat-timing-eco`` in ``make signoff-eco``. These
+figures come from the clean ``make signoff`` of commit 60630ed (clean-3 in
+runs/signoff-4.rst).
+
+=======================================  ===========  =======  ====================================
+Measure                                  Figure       Result   Note
+=======================================  ===========  =======  ====================================
+SLVT, ``strip_unit`` changed, routed     2.87%        pass     ``build/strip_unit_eco/final.def``
+SLVT, ``conv_engine`` routed             4.33%        pass     the frozen top's DEF
+Idle power, whole engine                 4.79%        pass     99.69% of pins from gate-level
+                                                               simulation, typical corner
+Flat setup, worst of four                +37.1 ps     pass     product lane inside a partition
+Flat hold, worst of four                 +10.8 ps     pass     fast corner
+Flat, across partition pins              +39.3 ps,    pass     setup at SS, hold at FF
+                                         +17.4 ps
+=======================================  ===========  =======  ====================================
+
+==========  ===========  =======  ======
+Part        Workload mW  Idle mW  Idle %
+==========  ===========  =======  ======
+Top         12.638       4.002    31.66
+Partitions  74.402       0.169    0.23
+Engine      87.040       4.171    4.79
+==========  ===========  =======  ======
+
+The changed partition adds 108 cells to each placement, which take
+0.04 mW of the workload's power and none of the idle power. In the flat
+sessions 507 drivers have no parasitics: we listed them with
+``report_parasitic_annotation -report_unannotated`` in a session set up as
+``flat_timing.tcl`` sets it up (func, slow) and found that none of them
+drives a load (spare cells' outputs, unused carry outputs of full adders,
+and the unread inputs ``m_axi_bid``, ``m_axi_rid`` and ``s_apb_paddr[1:0]``).
+
 Results on the placed databases
 -------------------------------
 

@@ -384,3 +384,25 @@ column.
      - 0
      - 5,733 and 4,774
      - eco-rounding.rst
+   * - clean-3
+     - 60630ed
+     - both, changed and frozen
+     - ``make signoff ECO_SIGNOFF_FLAGS=--release`` from a clean checkout: SIGNOFF PASS for strip_unit_eco and conv_engine_eco (release runs), strip_unit and conv_engine; flat timing and every target script on both designs
+     - partition +37.1, top +80.5, flat +37.1
+     - 0
+     - partition +12.1, top +8.7, flat +10.8 (FF)
+     - 0
+     - 0
+     - 5,733 and 4,774 (changed); 5,722 and 4,774 (frozen)
+     - signoff-4.rst, eco-rounding.rst
+   * - rel-1
+     - 0977a61
+     - both, changed
+     - ``make release`` in the working checkout, lock compared: SIGNOFF PASS for strip_unit_eco and conv_engine_eco
+     - partition +37.1, top +80.5
+     - 0
+     - partition +12.1, top +8.7 (FF)
+     - 0
+     - 0
+     - 5,733 and 4,774
+     - signoff-4.rst

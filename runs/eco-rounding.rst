@@ -146,7 +146,10 @@ Checks of the stage
 Each check of the stage was seen to fail once on a bad input. The frozen
 check failed on a copy of the changed DEF with ``result[1]`` moved by one
 site, and on the real one with the limit set to 0.1%. The pin comparison of
-the abstracts failed on a copy with one pin moved by 10 nm. The netlist
+the abstracts failed on a copy with one pin moved by 10 nm, and the changed
+top's abstract comparison (``make views-eco``) failed against a copy of the
+frozen top's abstract with the ``clk`` pin moved by 1 nm (``eco: the changed
+top's abstract differs from the frozen top's``). The netlist
 comparison failed when given the frozen netlist twice, and the cone script failed when told to expect ``result[1]``.
 The layout script's own stop on markers, wiring faults or negative slack
 was never reached.
@@ -230,29 +233,82 @@ except two fast-corner setup figures that other paths now set (214.7 to
 224.0 ps in ``func``, and 5,741.7 to 5,751.0 ps across the partition pins
 in ``shift``), both higher.
 
-What was not checked
---------------------
+From a clean make signoff (clean-3)
+-----------------------------------
+
+``make signoff ECO_SIGNOFF_FLAGS=--release`` from a fresh clone of commit
+60630ed (runs/signoff-4.rst) built both levels from the frozen sources,
+applied the ECO and judged the changed design before the frozen one. The
+ECO stage gave the same result as in the working build, and its layout is
+the same: the changed partition's DEF, netlist, abstract and timing views
+have the same content (SHA-1) as those of the working build above::
+
+   eco: 110 cells added, 12 spares taken, 2 cells removed, 202 nets routed again
+   FIGURE eco_signed_off_instances 38527
+   FIGURE eco_changed_instances 125
+   FIGURE eco_changed_percent 0.324
+   eco: abstract outline and 449 pins as signed off
+   Verdict: EQUIVALENT (exit 0)
+
+Both ECO configurations then ran as release runs against runs/signoff.csv::
+
+   PASS  frozen       7 of 7 items passed, 191 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS strip_unit_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   PASS  frozen       4 of 4 items passed, 62 s
+   SIGNOFF PASS conv_engine_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The changed top now holds a ``[frozen]`` table. Sign-off still refuses a
+DEF start whose content is the final layout's (``frozen.start is the final
+layout itself``, seen again in this session with the frozen top's DEF as
+start), and it cannot read the router's database as a start (``incompatible
+database schema revision 0.139 > 0.129``). A netlist start serves the
+first four kinds, so the table holds the changed top to the signed-off
+top's ``final.v`` in ports, netlist, clock tree and logic (0 changes each),
+with goals of 0 cells added, removed and resized. The layout kinds rest on
+the copy of the signed-off DEF and on the abstract comparison that
+``make views-eco`` makes (``eco: the changed top's abstract equals the
+frozen top's``).
+
+The flat timing of ``make flat-timing-eco``, on the two release runs'
+netlists and extracted parasitics, gave the table above to the tenth of a
+picosecond. The target scripts on the changed netlists (``make
+targets-eco``)::
+
+   PASS: SLVT is 2.87% of the cells, limit 28%
+   PASS: SLVT is 4.33% of the cells, limit 28%
+   PASS: all 4 chains of strip_unit shift 256 or more bits with the listed length and polarity
+   PASS: all 21 chains of conv_engine shift 256 or more bits with the listed length and polarity
+   PASS: all 21 chains of conv_engine shift 256 or more bits with the listed length and polarity
+   PASS: no control output of strip_unit is unknown after reset
+   PASS: no control output of conv_engine is unknown after reset
+   PASS: idle standard-cell power is 4.79% of full load, limit 15%
+
+Idle power is 4.171 of 87.040 mW (99.69% of pins annotated), against
+4.171 of 86.997 mW for the frozen design. ``make views-eco`` wrote the
+changed design's views and both levels' stand-alone SDCs, each read back
+with 0 slacks different (doc/integration.rst).
+
+What failed, and what was not checked
+-------------------------------------
 
 * The first trial ran on copies of the inputs in a scratch folder, with the
-  patched sources made by hand with ``patch -p1``. The stage then ran
-  through the make rules (``eco/eco.mk`` and ``tools/eco.mk``) in the
-  working build of commit d4d013c, on the partition's route 4 and the top's
-  route 8, with the same figures (125 changed instances, 0.324%, abstract
-  equal, equivalence proved) in about 4.5 minutes. It has not run from a
-  clean checkout.
-* The partition's bench, gate simulation, coverage, mutants, crossings,
-  power, drop and constraint checks did not run on the changed design, and
-  no whole sign-off run did.
+  patched sources made by hand with ``patch -p1``; the make rules then gave
+  the same figures in the working build of commit d4d013c, and clean-3 ran
+  them from a clean checkout.
 * At the top, the first trial judged the re-merged GDS, slack, parasitics
   and macros with ``--only`` (pass), and electrical and clocks failed, on
   the slew of ``hold11353`` into a weight-store macro (321.3 ps, limit 320)
   and on port skew at an AXI FIFO register (64.9 ps, limit 47.2). Those
   were the top's own misses on its route 7, which the frozen top's own
   clean sign-off found as well (runs/top-scan-order.rst). On route 8 with
-  the changed partition's views, ``signoff run signoff/conv_engine_eco.toml
-  --only electrical,clocks,slack`` passed all three.
-* None of the ECO's sign-off runs has run from a clean ``make signoff``.
-* The project's own target scripts (SLVT share, scan shift, the reset check,
-  idle power) have not run on the changed netlists.
-* Sign-off takes no frozen table whose start is the final layout itself, so
-  the top, whose DEF is the signed-off one, has none.
+  the changed partition's views both pass.
+* The changed top's outline, pins, pin order and placement are not judged
+  by sign-off's frozen check (see clean-3 above); they rest on the DEF
+  being a copy of the signed-off one and on the abstract comparison.
+* The release runs of clean-3 ran in a checkout with no lock folder beside
+  it, where sign-off's lock check is not applicable (runs/signoff-4.rst says
+  where the lock was compared).
+* The changed top's timing views are written again from the frozen top's
+  database with the changed partition's views; no sign-off check compares a
+  block's Liberty with its layout.
