@@ -253,8 +253,8 @@ Patch                          Contents
 The copy's design descriptions and bench name the copy's own files, and
 signoff/strip_unit_eco.toml and signoff/conv_engine_eco.toml take their
 design from it. ``make eco-ci`` runs the patched model's self-test and the
-bench, coverage and mutants of both levels, as CI does for the frozen
-design. The patched model passes its 28 checks and fails 12 of them with
+bench, coverage and mutants of both levels, and CI runs it after those of
+the frozen design (``make ci``). The patched model passes its 28 checks and fails 12 of them with
 ``--flip-rounding``. With the new rounding the generator writes every input
 image as before, and only the expected image of ``quant`` changes, in 83
 words, because the random cases' wide scales and large shifts meet no tie.
@@ -359,6 +359,11 @@ expected byte changed::
    BENCH FAIL: half up at layer 3 alone changes only 0 output bytes
 
 The partition's gate-level runs passed on the ECO's synthesized and routed
-netlists, all nine runs from every start. Not run: the top's gate-level
-runs with the changed partition, which belong to the top's ECO sign-off, and
-a mutant draw with other seeds.
+netlists, all nine runs from every start. In the changed top's sign-off
+(clean-3 and rel-1, runs/signoff-4.rst) the top's gate-level runs passed,
+gatesim 18 of 18 items, with the top's netlists and the changed partition
+simulated from its RTL in all four places, since its configuration names
+no netlist for the block. The changed partition's netlist runs in all four
+places in ``make targets-eco`` (scan shift end to end, reset check) and in
+idle power. Not run: the whole bench on the top's netlist with the changed
+partition's netlist inside, and a mutant draw with other seeds.
