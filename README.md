@@ -117,6 +117,11 @@ None of the targets is open. What was not done or not checked:
   design, each explained in doc/verification.rst; a mutant of the
   assertion-arming code would survive too, since no passing test can tell
   whether assertions are armed.
+- The top's sign-off simulates the partitions from their RTL, since a
+  block's netlist is not named for it. The partitions' netlists run inside
+  the top's netlist only in our scan, reset and idle-power runs (the idle
+  test to its end, the workload for a 4 us slice), not through the whole
+  bench.
 - The changed top's timing views are written again with the changed
   partition's views, and no check compares a block's Liberty with its
   layout; flat timing across both levels is the check that covers it.
