@@ -124,7 +124,8 @@ None of the targets is open. What was not done or not checked:
   bench.
 - The changed top's timing views are written again with the changed
   partition's views, and no check compares a block's Liberty with its
-  layout; flat timing across both levels is the check that covers it.
+  layout. Flat timing times the same design from both levels' netlists and
+  parasitics, without any of the views.
 - The memories have no layout in the kit: their cells are empty in the GDS,
   and power and drop rest on their Liberty power plus the specification's
   figures.
