@@ -406,3 +406,14 @@ column.
      - 0
      - 5,733 and 4,774
      - signoff-4.rst
+   * - clean-4
+     - 55aceed (v1.0)
+     - both, changed and frozen
+     - ``make signoff ECO_SIGNOFF_FLAGS=--release`` from a clean checkout of the tag, lock compared: the verdicts and figures of clean-3
+     - partition +37.1, top +80.5, flat +37.1
+     - 0
+     - partition +12.1, top +8.7, flat +10.8 (FF)
+     - 0
+     - 0
+     - 5,733 and 4,774 (changed); 5,722 and 4,774 (frozen)
+     - signoff-4.rst

@@ -199,3 +199,45 @@ Both reports say ``"release": true``, the lock item reads ``0 of 2 locked
 files are missing or changed``, and every figure is the one that clean-3
 gave. The working checkout held uncommitted documentation during rel-1;
 sign-off read none of it.
+
+clean-4 (the tag v1.0, commit 55aceed)
+--------------------------------------
+
+To show that a clean checkout of the tag reproduces the README's verdicts,
+the same command ran once more on a fresh clone checked out at ``v1.0``,
+this time beside the lock folder, with ``build/`` a link to an empty folder
+under /var/cache::
+
+   make signoff ECO_SIGNOFF_FLAGS=--release PNR_THREADS=8
+
+It exited with 0 after 1 hour 55 minutes. Every sign-off run compared the
+lock (``PASS lock`` four times)::
+
+   eco: 110 cells added, 12 spares taken, 2 cells removed, 202 nets routed again
+   eco: abstract outline and 449 pins as signed off
+   SIGNOFF PASS strip_unit_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS conv_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS: worst setup slack 37.1 ps, worst hold slack 10.8 ps
+   PASS: SLVT is 2.87% of the cells, limit 28%
+   PASS: SLVT is 4.33% of the cells, limit 28%
+   PASS: all 4 chains of strip_unit shift 256 or more bits with the listed length and polarity
+   PASS: all 21 chains of conv_engine shift 256 or more bits with the listed length and polarity
+   PASS: all 21 chains of conv_engine shift 256 or more bits with the listed length and polarity
+   PASS: no control output of strip_unit is unknown after reset
+   PASS: no control output of conv_engine is unknown after reset
+   PASS: idle standard-cell power is 4.79% of full load, limit 15%
+   eco: the changed top's abstract equals the frozen top's
+   handoff: PASS build/strip_unit_eco/handoff/strip_unit.func.sdc
+   handoff: PASS build/strip_unit_eco/handoff/strip_unit.shift.sdc
+   handoff: PASS build/conv_engine_eco/handoff/conv_engine.func.sdc
+   handoff: PASS build/conv_engine_eco/handoff/conv_engine.shift.sdc
+   SIGNOFF PASS strip_unit: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS conv_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+followed by the frozen design's hand-off SDCs and target checks, all
+passing. The changed design's release runs both say ``"release": true``,
+and every figure equals clean-3's: setup +37.1 and +80.5 ps, hold +12.1 and
++8.7 ps, drop 0.77% and 1.11% on VDD, power 95.35 and 457.70 mW. Both levels'
+DEF, the changed partition's DEF, netlist and three timing views have the
+same content (SHA-1) as clean-3's, and the clone's tracked files were
+unchanged at the end.

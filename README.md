@@ -48,7 +48,11 @@ passed, every figure as in clean-3. Commits after 60630ed change
 documentation, run records, the changed partition's picture and the output
 folders of `make release`, which `make signoff` does not run
 (`git diff --stat 60630ed v1.0`), so a clean checkout of the tag builds and
-judges what clean-3 built and judged. `signoff/pending` is empty. The figures below come
+judges what clean-3 built and judged. It did: clean-4, the same command
+from a clean checkout of `v1.0` beside the lock folder (1 hour 55 minutes),
+gave the same verdicts and figures with the lock compared in all four
+sign-off runs (runs/signoff-4.rst; recorded in the commit after the tag).
+`signoff/pending` is empty. The figures below come
 from clean-3 unless the row names another run.
 
 | Target | Limit | Measured (changed design) | Run |
