@@ -9,6 +9,10 @@ import pya
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 build_dir = os.path.abspath(build)
 block_names = blocks.split()
+# A speed grade's top takes its blocks from the grade's own builds
+block_dirs = {name: os.path.join(build_dir, "..", name) for name in block_names}
+if globals().get("block_dir"):
+    block_dirs = {name: os.path.abspath(block_dir) for name in block_names}
 macro_names = macros.split()
 empty_allowed = re.compile(allow_empty) if allow_empty else None
 
@@ -23,7 +27,7 @@ for vt in ("R", "L", "SL"):
 for name in macro_names:
     lef_files.append(os.path.join(platform, "lef", f"{name}.lef"))
 for name in block_names:
-    lef_files.append(os.path.join(build_dir, "..", name, f"{name}.lef"))
+    lef_files.append(os.path.join(block_dirs[name], f"{name}.lef"))
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
@@ -54,7 +58,7 @@ for vt in ("R", "L", "SL"):
 # shapes, so they are renamed after the block before they come in.
 for name in block_names:
     block_layout = pya.Layout()
-    block_layout.read(os.path.join(build_dir, "..", name, "final.gds"))
+    block_layout.read(os.path.join(block_dirs[name], "final.gds"))
     for cell in block_layout.each_cell():
         if cell.name != name and cell.name not in kit_cells and not cell.is_empty():
             block_layout.rename_cell(cell.cell_index(), f"{name}_{cell.name}")

@@ -5,6 +5,21 @@ set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 source flow/settings/$level.tcl
 
+# A speed grade lays out the same level with a few settings of its own, and
+# its top reads the grade's partition
+if {[info exists ::env(EXTRA_SETTINGS)]} {
+  foreach settings $::env(EXTRA_SETTINGS) {
+    source $settings
+  }
+}
+proc block_dir {block} {
+  global build_dir
+  if {[info exists ::env(BLOCK_DIR)] && $::env(BLOCK_DIR) ne ""} {
+    return $::env(BLOCK_DIR)
+  }
+  return $build_dir/../$block
+}
+
 set_thread_count $::env(THREADS)
 
 # Technology and cells
@@ -16,7 +31,7 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 foreach block $block_views {
-  read_lef $build_dir/../$block/$block.lef
+  read_lef [block_dir $block]/$block.lef
 }
 
 # One corner a session.  Placement is judged at the slow one (SS, 0.63 V,
@@ -35,7 +50,7 @@ foreach macro $macro_masters {
   read_liberty $lib_dir/$macro.lib
 }
 foreach block $block_views {
-  read_liberty $build_dir/../$block/${block}_$corner.lib
+  read_liberty [block_dir $block]/${block}_$corner.lib
 }
 
 # Design

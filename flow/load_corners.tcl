@@ -6,6 +6,21 @@ set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 source flow/settings/$level.tcl
 
+# A speed grade lays out the same level with a few settings of its own, and
+# its top reads the grade's partition
+if {[info exists ::env(EXTRA_SETTINGS)]} {
+  foreach settings $::env(EXTRA_SETTINGS) {
+    source $settings
+  }
+}
+proc block_dir {block} {
+  global build_dir
+  if {[info exists ::env(BLOCK_DIR)] && $::env(BLOCK_DIR) ne ""} {
+    return $::env(BLOCK_DIR)
+  }
+  return $build_dir/../$block
+}
+
 set_thread_count $::env(THREADS)
 
 # Technology and cells
@@ -17,7 +32,7 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 foreach block $block_views {
-  read_lef $build_dir/../$block/$block.lef
+  read_lef [block_dir $block]/$block.lef
 }
 
 # Setup is repaired at the slow corner (SS, 0.63 V, 100 C) and hold at both,
@@ -39,7 +54,7 @@ foreach corner $corners {
     read_liberty -corner $corner $lib_dir/$macro.lib
   }
   foreach block $block_views {
-    read_liberty -corner $corner $build_dir/../$block/${block}_$corner.lib
+    read_liberty -corner $corner [block_dir $block]/${block}_$corner.lib
   }
 }
 

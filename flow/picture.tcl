@@ -2,6 +2,11 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/settings/$::env(LEVEL).tcl
+if {[info exists ::env(EXTRA_SETTINGS)]} {
+  foreach settings $::env(EXTRA_SETTINGS) {
+    source $settings
+  }
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -11,7 +16,11 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 foreach block $block_views {
-  read_lef $::env(BUILD_DIR)/../$block/$block.lef
+  if {[info exists ::env(BLOCK_DIR)] && $::env(BLOCK_DIR) ne ""} {
+    read_lef $::env(BLOCK_DIR)/$block.lef
+  } else {
+    read_lef $::env(BUILD_DIR)/../$block/$block.lef
+  }
 }
 read_def $::env(DEF)
 

@@ -143,6 +143,35 @@ proc remove_if_unloaded {net} {
   }
 }
 
+# A level may start each chain at the register nearest its scan input and
+# end it at the register nearest its scan output, so that the functional
+# paths into and out of the chain stay short at the pins.
+proc nearest_to_pin {flops port} {
+  global block
+  set box [[$block findBTerm $port] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest [lindex $flops 0]
+  set nearest_distance inf
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  return $nearest
+}
+
+proc ends_at_ports {order index} {
+  set first [nearest_to_pin $order scan_in\[$index\]]
+  set rest [lsearch -all -inline -not -exact $order $first]
+  set last [nearest_to_pin $rest scan_out\[$index\]]
+  set rest [lsearch -all -inline -not -exact $rest $last]
+  list $first {*}$rest $last
+}
+
 set band_height [expr {round($scan_band_height * $dbu)}]
 set chain_record [open $build_dir/scan_chains.txt w]
 foreach {domain chain_ports} $scan_chains {
@@ -167,8 +196,12 @@ foreach {domain chain_ports} $scan_chains {
   foreach index $chain_ports {
     set slab_number [lsearch $ports_by_y $index]
     set slab [lrange $by_y [expr {$slab_number * $per_chain}] [expr {($slab_number + 1) * $per_chain - 1}]]
+    set serpentine_order [serpentine $slab $band_height]
+    if {[info exists scan_ends_at_ports] && $scan_ends_at_ports} {
+      set serpentine_order [ends_at_ports $serpentine_order $index]
+    }
     set order {}
-    foreach inst [serpentine $slab $band_height] {
+    foreach inst $serpentine_order {
       if {[dict exists $first_stages [$inst getName]]} {
         lappend order [dict get $first_stages [$inst getName]]
       }

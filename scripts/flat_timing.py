@@ -23,7 +23,7 @@ def run_session(args, mode, corner):
                        TOP_NETLIST=args.top_netlist, PARTITION_NETLIST=args.partition_netlist,
                        TOP_SPEF=args.top_spef.format(corner=corner, process=PROCESS[corner]),
                        PARTITION_SPEF=args.partition_spef.format(corner=corner, process=PROCESS[corner]),
-                       REPORT=report)
+                       SDC=args.constraints.format(mode=mode), REPORT=report)
     command = shlex.split(args.timer) + ["scripts/flat_timing.tcl"]
     try:
         with open(log, "w") as stream:
@@ -53,6 +53,8 @@ def main():
                         help="SPEF of the top; {corner} stands for slow or fast, {process} for SS or FF")
     parser.add_argument("--partition-spef", default="build/signoff_strip_unit/parasitics/{process}.spef",
                         help="SPEF of the partition; {corner} stands for slow or fast, {process} for SS or FF")
+    parser.add_argument("--constraints", default="constraints/conv_engine.{mode}.sdc",
+                        help="the top's SDC; {mode} stands for func or shift")
     parser.add_argument("--estimated", action="store_true",
                         help="the parasitics are estimated from placement, so clocks stay ideal")
     parser.add_argument("--out", default="build/targets/flat")
@@ -69,6 +71,7 @@ def main():
     summary = [f"Flat timing of conv_engine with u_strip0 to u_strip3 ({source})",
                f"Top: {args.top_netlist}, {args.top_spef}",
                f"Partition: {args.partition_netlist}, {args.partition_spef}",
+               f"Constraints: {args.constraints}",
                "Slack in ps; boundary paths pass through a pin of a partition.",
                "",
                f"{'mode':6} {'corner':6} {'setup':>9} {'hold':>9} {'boundary setup':>15} {'boundary hold':>14}"]

@@ -5,8 +5,8 @@ source scripts/target_views.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set estimated $::env(ESTIMATED)
-set inputs [list $::env(TOP_NETLIST) $::env(PARTITION_NETLIST) $::env(TOP_SPEF) $::env(PARTITION_SPEF) \
-              constraints/conv_engine.$mode.sdc]
+set sdc $::env(SDC)
+set inputs [list $::env(TOP_NETLIST) $::env(PARTITION_NETLIST) $::env(TOP_SPEF) $::env(PARTITION_SPEF) $sdc]
 foreach path $inputs {
   require_file $path
 }
@@ -36,7 +36,7 @@ foreach partition $partitions {
 if {!$estimated} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/conv_engine.$mode.sdc
+read_sdc $sdc
 if {!$estimated} {
   set_propagated_clock [all_clocks]
 }

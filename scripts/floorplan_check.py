@@ -49,11 +49,13 @@ def figure(name, value, ok, limit):
 
 def read_settings(level):
     settings = {}
-    with open(f"flow/settings/{level}.tcl") as text:
-        for line in text:
-            match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip("{}")
+    files = [f"flow/settings/{level}.tcl"] + os.environ.get("EXTRA_SETTINGS", "").split()
+    for path in files:
+        with open(path) as text:
+            for line in text:
+                match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -66,7 +68,8 @@ def load(level, def_path, settings):
     for macro in settings.get("macro_masters", "").split():
         tech.readLef(platform + macro + ".lef")
     for block in settings.get("block_views", "").split():
-        tech.readLef(os.path.join(os.path.dirname(def_path), "..", block, block + ".lef"))
+        block_dir = os.environ.get("BLOCK_DIR") or os.path.join(os.path.dirname(def_path), "..", block)
+        tech.readLef(os.path.join(block_dir, block + ".lef"))
     design = Design(tech)
     design.readDef(def_path)
     designs.append((tech, design))
