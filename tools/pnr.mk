@@ -13,11 +13,17 @@ PNR_COMMON := $(call content,flow/load.tcl flow/common.tcl)
 PNR_HOOK_strip_unit := tools/pnr_commands.tcl
 PNR_HOOK_conv_engine := tools/pnr_commands.tcl tools/pnr_hook_conv_engine.tcl
 
-# One laypnr session per stage: $(1) level, $(2) script, $(3) input database
+# A build is named after its level, or after the level and a speed grade,
+# which adds settings of its own and may read its blocks from another build
+pnr_design = $(or $(PNR_DESIGN_$(1)),$(1))
+pnr_env = LEVEL=$(call pnr_design,$(1)) BUILD_DIR=$(PNR_BUILD)/$(1) THREADS=$(PNR_THREADS) \
+  PNR_HOOK='$(PNR_HOOK_$(call pnr_design,$(1)))' EXTRA_SETTINGS='$(PNR_EXTRA_SETTINGS_$(1))' BLOCK_DIR=$(PNR_BLOCK_DIR_$(1))
+
+# One laypnr session per stage: $(1) build, $(2) script, $(3) input database
 # or empty for the netlist, $(4) output database, $(5) corner if not slow
 define pnr_stage
 	@mkdir -p $(PNR_BUILD)/$(1)
-	env LEVEL=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) THREADS=$(PNR_THREADS) CORNER=$(5) PNR_HOOK='$(PNR_HOOK_$(1))' \
+	env $(call pnr_env,$(1)) CORNER=$(5) \
 	  NETLIST=$(PNR_NETLIST_$(1)) SDC=$(PNR_SDC_$(1)) IN_DB=$(3) OUT_DB=$(4) \
 	  $(LAYPNR) -exit $(2) > $(basename $(4))$(if $(5),_$(5)).log 2>&1 \
 	  || { tail -n 30 $(basename $(4))$(if $(5),_$(5)).log; exit 1; }
@@ -26,13 +32,14 @@ endef
 define pnr_level
 PNR_NETLIST_$(1) ?= build/$(1)/synth.v
 PNR_SDC_$(1) ?= constraints/$(1).func.sdc
-PNR_SETTINGS_$(1) := $(PNR_COMMON) $$(call content,flow/settings/$(1).tcl $$(PNR_SDC_$(1)) $$(PNR_HOOK_$(1)))
+PNR_SHIFT_SDC_$(1) ?= constraints/$(1).shift.sdc
+PNR_SETTINGS_$(1) := $(PNR_COMMON) $$(call content,flow/settings/$(call pnr_design,$(1)).tcl $$(PNR_EXTRA_SETTINGS_$(1)) $$(PNR_SDC_$(1)) $$(PNR_HOOK_$(call pnr_design,$(1))))
 
-$(PNR_BUILD)/$(1)/2_floorplan.odb: $$(PNR_NETLIST_$(1)) $(call content,flow/$(1)/floorplan.tcl) $$(PNR_SETTINGS_$(1)) $$(PNR_BLOCKS_$(1))
-	$$(call pnr_stage,$(1),flow/$(1)/floorplan.tcl,,$$@)
+$(PNR_BUILD)/$(1)/2_floorplan.odb: $$(PNR_NETLIST_$(1)) $(call content,flow/$(call pnr_design,$(1))/floorplan.tcl) $$(PNR_SETTINGS_$(1)) $$(PNR_BLOCKS_$(1))
+	$$(call pnr_stage,$(1),flow/$(call pnr_design,$(1))/floorplan.tcl,,$$@)
 
-$(PNR_BUILD)/$(1)/3_pdn.odb: $(PNR_BUILD)/$(1)/2_floorplan.odb $(call content,flow/$(1)/pdn.tcl) $$(PNR_SETTINGS_$(1))
-	$$(call pnr_stage,$(1),flow/$(1)/pdn.tcl,$$<,$$@)
+$(PNR_BUILD)/$(1)/3_pdn.odb: $(PNR_BUILD)/$(1)/2_floorplan.odb $(call content,flow/$(call pnr_design,$(1))/pdn.tcl) $$(PNR_SETTINGS_$(1))
+	$$(call pnr_stage,$(1),flow/$(call pnr_design,$(1))/pdn.tcl,$$<,$$@)
 
 $(PNR_BUILD)/$(1)/3_scan.odb $(PNR_BUILD)/$(1)/3_scan.def &: $(PNR_BUILD)/$(1)/3_pdn.odb $(call content,flow/scan_replace.tcl) $$(PNR_SETTINGS_$(1))
 	$$(call pnr_stage,$(1),flow/scan_replace.tcl,$$<,$(PNR_BUILD)/$(1)/3_scan.odb)
@@ -49,16 +56,16 @@ $(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_BUILD)/$(1)/5_dpl.def &: $(PNR_BUILD)/$(1)/4_s
 
 # The viewer draws standard cells only at about 4 pixels a micron, so the
 # picture is drawn large and then scaled down for the README.
-$(PNR_BUILD)/$(1)/$(1).png: $(PNR_BUILD)/$(1)/5_dpl.def $(call content,flow/picture.tcl flow/settings/$(1).tcl)
-	env QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) DEF=$$< \
+$(PNR_BUILD)/$(1)/$(1).png: $(PNR_BUILD)/$(1)/5_dpl.def $$(call content,flow/picture.tcl flow/settings/$(call pnr_design,$(1)).tcl $$(PNR_EXTRA_SETTINGS_$(1)))
+	env QT_QPA_PLATFORM=offscreen $(call pnr_env,$(1)) DEF=$$< \
 	  PNG=$(PNR_BUILD)/$(1)/$(1)_full.png \
 	  $(OPENROAD) -exit flow/picture.tcl > $(PNR_BUILD)/$(1)/picture.log 2>&1 \
 	  || { tail -n 20 $(PNR_BUILD)/$(1)/picture.log; exit 1; }
 	convert $(PNR_BUILD)/$(1)/$(1)_full.png -resize $(PNR_PICTURE_WIDTH)x -colors 64 $$@
 
 # The README's pictures of the routed levels
-doc/images/$(1)_routed.png: $(PNR_BUILD)/$(1)/final.def $(call content,flow/picture.tcl flow/settings/$(1).tcl)
-	env QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) DEF=$$< \
+doc/images/$(1)_routed.png: $(PNR_BUILD)/$(1)/final.def $$(call content,flow/picture.tcl flow/settings/$(call pnr_design,$(1)).tcl $$(PNR_EXTRA_SETTINGS_$(1)))
+	env QT_QPA_PLATFORM=offscreen $(call pnr_env,$(1)) DEF=$$< \
 	  PNG=$(PNR_BUILD)/$(1)/$(1)_routed_full.png \
 	  $(OPENROAD) -exit flow/picture.tcl > $(PNR_BUILD)/$(1)/picture_routed.log 2>&1 \
 	  || { tail -n 20 $(PNR_BUILD)/$(1)/picture_routed.log; exit 1; }
@@ -75,7 +82,7 @@ ir-estimate-$(1): $(PNR_BUILD)/$(1)/ir_estimate.log
 
 # Floorplan and scan targets on the placed level
 floorplan-check-$(1): $(PNR_BUILD)/$(1)/5_dpl.def
-	$(OPENROAD) -python -exit scripts/floorplan_check.py $(1) $(PNR_BUILD)/$(1)/5_dpl.def
+	env $(call pnr_env,$(1)) $(OPENROAD) -python -exit scripts/floorplan_check.py $(call pnr_design,$(1)) $(PNR_BUILD)/$(1)/5_dpl.def
 
 .PHONY: floorplan-$(1) place-$(1) pnr-$(1) ir-estimate-$(1) floorplan-check-$(1)
 endef
@@ -90,14 +97,14 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 # Hand-off views of a routed level: the abstract with the slow corner's
 # timing view, then the typical and fast views, each in a session of its own
 define pnr_views
-$(PNR_BUILD)/$(1)/$(1).lef $(PNR_BUILD)/$(1)/$(1)_slow.lib &: $(PNR_BUILD)/$(1)/final.odb $(call content,flow/abstract.tcl) $$(PNR_SETTINGS_$(1))
-	$$(call pnr_stage,$(1),flow/abstract.tcl,$$<,$(PNR_BUILD)/$(1)/$(1).lef)
+$(PNR_BUILD)/$(1)/$(call pnr_design,$(1)).lef $(PNR_BUILD)/$(1)/$(call pnr_design,$(1))_slow.lib &: $(PNR_BUILD)/$(1)/final.odb $(call content,flow/abstract.tcl) $$(PNR_SETTINGS_$(1))
+	$$(call pnr_stage,$(1),flow/abstract.tcl,$$<,$(PNR_BUILD)/$(1)/$(call pnr_design,$(1)).lef)
 
-$(PNR_BUILD)/$(1)/$(1)_%.lib: $(PNR_BUILD)/$(1)/final.odb $(call content,flow/abstract.tcl) $$(PNR_SETTINGS_$(1))
-	$$(call pnr_stage,$(1),flow/abstract.tcl,$$<,$(PNR_BUILD)/$(1)/$(1).lef,$$*)
+$(PNR_BUILD)/$(1)/$(call pnr_design,$(1))_%.lib: $(PNR_BUILD)/$(1)/final.odb $(call content,flow/abstract.tcl) $$(PNR_SETTINGS_$(1))
+	$$(call pnr_stage,$(1),flow/abstract.tcl,$$<,$(PNR_BUILD)/$(1)/$(call pnr_design,$(1)).lef,$$*)
 
-abstract-$(1): $(PNR_BUILD)/$(1)/$(1).lef
-abstract-$(1): $(PNR_BUILD)/$(1)/$(1)_typical.lib $(PNR_BUILD)/$(1)/$(1)_fast.lib
+abstract-$(1): $(PNR_BUILD)/$(1)/$(call pnr_design,$(1)).lef
+abstract-$(1): $(PNR_BUILD)/$(1)/$(call pnr_design,$(1))_typical.lib $(PNR_BUILD)/$(1)/$(call pnr_design,$(1))_fast.lib
 
 .PHONY: abstract-$(1)
 endef
@@ -115,7 +122,7 @@ pictures: $(PNR_LEVELS:%=doc/images/%_routed.png)
 PNR_LATE := $(call content,flow/load_corners.tcl flow/common.tcl flow/pin_channels.tcl)
 
 define pnr_late_level
-PNR_LATE_SETTINGS_$(1) := $(PNR_LATE) $$(call content,flow/settings/$(1).tcl $$(PNR_SDC_$(1)) $$(PNR_HOOK_$(1))) $$(PNR_LATE_BLOCKS_$(1))
+PNR_LATE_SETTINGS_$(1) := $(PNR_LATE) $$(call content,flow/settings/$(call pnr_design,$(1)).tcl $$(PNR_EXTRA_SETTINGS_$(1)) $$(PNR_SDC_$(1)) $$(PNR_HOOK_$(call pnr_design,$(1)))) $$(PNR_LATE_BLOCKS_$(1))
 
 $(PNR_BUILD)/$(1)/6_cts.odb: $(PNR_BUILD)/$(1)/5_dpl.odb $(call content,flow/clock_tree.tcl flow/scan_order.tcl) $$(PNR_LATE_SETTINGS_$(1))
 	$$(call pnr_stage,$(1),flow/clock_tree.tcl,$$<,$$@)
@@ -135,8 +142,8 @@ $(PNR_BUILD)/$(1)/9_eco.odb: $(PNR_BUILD)/$(1)/8_route.odb $(call content,flow/e
 	@sed -n '/^worst slack/p; /^tns/p' $(PNR_BUILD)/$(1)/9_eco.rpt
 
 # A second ECO pass under the shift mode's SDC, where it has checks of its own
-$(PNR_BUILD)/$(1)/9_eco_shift.odb: $(PNR_BUILD)/$(1)/9_eco.odb $(call content,flow/eco.tcl) $$(PNR_LATE_SETTINGS_$(1)) $(call content,constraints/$(1).shift.sdc)
-	env LEVEL=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) THREADS=$(PNR_THREADS) SDC=constraints/$(1).shift.sdc ECO_MODE=shift PNR_HOOK='$(PNR_HOOK_$(1))' \
+$(PNR_BUILD)/$(1)/9_eco_shift.odb: $(PNR_BUILD)/$(1)/9_eco.odb $(call content,flow/eco.tcl) $$(PNR_LATE_SETTINGS_$(1)) $$(call content,$$(PNR_SHIFT_SDC_$(1)))
+	env $(call pnr_env,$(1)) SDC=$$(PNR_SHIFT_SDC_$(1)) ECO_MODE=shift \
 	  IN_DB=$$< OUT_DB=$$@ $(LAYPNR) -exit flow/eco.tcl > $(PNR_BUILD)/$(1)/9_eco_shift.log 2>&1 \
 	  || { tail -n 30 $(PNR_BUILD)/$(1)/9_eco_shift.log; exit 1; }
 	@sed -n '/^worst slack/p; /^tns/p' $(PNR_BUILD)/$(1)/9_eco_shift.rpt
@@ -147,8 +154,9 @@ $(PNR_BUILD)/$(1)/final.odb $(PNR_BUILD)/$(1)/final.def $(PNR_BUILD)/$(1)/final.
 
 # The GDS merge runs in KLayout
 $(PNR_BUILD)/$(1)/final.gds: $(PNR_BUILD)/$(1)/final.def $(call content,flow/gds.py) $$(PNR_GDS_BLOCKS_$(1))
-	$(KLAYOUT) -b -r flow/gds.py -rd level=$(1) -rd build=$(PNR_BUILD)/$(1) \
-	  -rd blocks="$$(PNR_GDS_BLOCK_NAMES_$(1))" -rd macros="$$(PNR_MACROS_$(1))" \
+	$(KLAYOUT) -b -r flow/gds.py -rd level=$(call pnr_design,$(1)) -rd build=$(PNR_BUILD)/$(1) \
+	  -rd blocks="$$(PNR_GDS_BLOCK_NAMES_$(call pnr_design,$(1)))" -rd macros="$$(PNR_MACROS_$(call pnr_design,$(1)))" \
+	  -rd block_dir="$$(PNR_BLOCK_DIR_$(1))" \
 	  -rd allow_empty='$(PNR_EMPTY_CELLS)' > $(PNR_BUILD)/$(1)/gds.log 2>&1 \
 	  || { tail -n 20 $(PNR_BUILD)/$(1)/gds.log; exit 1; }
 	@grep '^gds:.*written' $(PNR_BUILD)/$(1)/gds.log

@@ -36,3 +36,9 @@ proc extract_for_timing {rules} {
 proc build_clock_tree {max_skew args} {
   clock_tree_synthesis {*}$args -max_skew $max_skew
 }
+
+# Evens out a standing tree, such as one whose sinks were moved after it was
+# built, within a bound on skew
+proc balance_clock_tree {max_skew} {
+  repair_clock_tree -max_skew $max_skew
+}

@@ -76,11 +76,20 @@ set units [dict create \
   conv_engine {weight_store broadcast group_sequencer axi_master}]
 set_keep_hierarchy [lmap unit [dict get $units $top] {string cat $unit *}]
 
-read_sdc -read_dir /opt/signoff constraints/$top.func.sdc
+# A speed grade brings its own SDC and settings
+set sdc constraints/$top.func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+  set sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
+set synth_options {-effort high}
+if {[info exists ::env(SYNTH_EXTRA)] && $::env(SYNTH_EXTRA) ne ""} {
+  source $::env(SYNTH_EXTRA)
+}
 
 # High effort keeps the better of two builds. On the partition it turned a
 # 2 ps miss of the layout estimate into a meet, for 35 s more.
-synthesize -effort high -stages $out_dir/stages
+synthesize {*}$synth_options -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/synth.v
 
 # Timing reports
