@@ -22,9 +22,11 @@ build/content/%.sha1: FORCE
 
 FORCE:
 
-include $(sort $(wildcard tools/*.mk))
+include $(sort $(filter-out tools/grade.mk,$(wildcard tools/*.mk)))
 include scripts/handoff.mk
 include eco/eco.mk
+include tools/grade.mk
+include scripts/grade.mk
 
 .DEFAULT_GOAL := synth
 

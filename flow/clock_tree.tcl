@@ -185,6 +185,15 @@ puts "clock: $added leaf buffers added at memory clock pins"
 admit_channel_buffers
 detailed_placement
 
+# A level may even out the tree once the memories hang on it, ahead of any
+# hold repair, so that hold buffers are not spent on skew
+if {[info exists clock_balance_skew]} {
+  report_clock_skew
+  balance_clock_tree $clock_balance_skew
+  admit_channel_buffers
+  detailed_placement
+}
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 tee -variable sdc_messages [list read_sdc $::env(SDC)]
