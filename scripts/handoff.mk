@@ -21,12 +21,13 @@ HANDOFF_VIEWS_conv_engine_eco := $(foreach view,.lef _slow.lib _typical.lib _fas
 # in a session of its own, which fails on any message or on any slack that
 # differs. A file that fails the check is removed.
 # $(1) level, $(2) mode, $(3) folder of the routed netlist and SPEF,
-# $(4) folder of the hand-off files, $(5) key of the partition's views
+# $(4) folder of the hand-off files, $(5) key of the partition's views,
+# $(6) name of the constraints if not the level's
 define handoff_sdc
-$(4)/handoff/$(1).$(2).sdc: $(3)/final.v $(call content,scripts/handoff_sdc.tcl constraints/$(1).$(2).sdc) $(HANDOFF_VIEWS_$(5))
+$(4)/handoff/$(1).$(2).sdc: $(3)/final.v $(call content,scripts/handoff_sdc.tcl constraints/$(or $(6),$(1)).$(2).sdc) $(HANDOFF_VIEWS_$(5))
 	@mkdir -p $$(@D)
 	env LEVEL=$(1) STEP=write HANDOFF_SDC=$$@ NETLIST=$(3)/final.v SPEF=$(3)/final.spef \
-	  SDC=constraints/$(1).$(2).sdc BLOCKS="$(HANDOFF_BLOCKS_$(5))" THREADS=$(HANDOFF_THREADS) \
+	  SDC=constraints/$(or $(6),$(1)).$(2).sdc BLOCKS="$(HANDOFF_BLOCKS_$(5))" THREADS=$(HANDOFF_THREADS) \
 	  $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $$(@D)/$(1).$(2).write.log 2>&1 \
 	  || { rm -f $$@; tail -n 20 $$(@D)/$(1).$(2).write.log; exit 1; }
 	env LEVEL=$(1) STEP=check HANDOFF_SDC=$$@ NETLIST=$(3)/final.v SPEF=$(3)/final.spef \
