@@ -38,7 +38,8 @@ proc build_clock_tree {max_skew args} {
 }
 
 # Evens out a standing tree, such as one whose sinks were moved after it was
-# built, within a bound on skew
+# built. A round stands if it lowers the skew and breaks no check that was
+# met.
 proc balance_clock_tree {max_skew} {
-  repair_clock_tree -max_skew $max_skew
+  repair_clock_tree -max_skew $max_skew -judge_by skew
 }
