@@ -45,6 +45,10 @@ validate:
 	signoff validate signoff/conv_engine.toml
 	signoff validate signoff/strip_unit_eco.toml
 	signoff validate signoff/conv_engine_eco.toml
+	signoff validate signoff/strip_unit_1200.limits.toml
+	signoff validate signoff/conv_engine_1200.limits.toml
+	signoff validate signoff/strip_unit_1200.toml
+	signoff validate signoff/conv_engine_1200.toml
 	signoff lock
 
 # Bench, design description, coverage and mutants, as CI runs them on every
@@ -63,8 +67,9 @@ early-place-strip_unit: build/strip_unit/5_dpl.def
 
 # Everything that CI runs: the bench at both levels, the partition through
 # placement with its equivalence, floorplan and early checks, the top's
-# early check on its netlist, and the changed design's bench, coverage and
-# mutants at both levels with the patched model's own checks
+# early check on its netlist, the changed design's bench, coverage and
+# mutants at both levels with the patched model's own checks, and the 1.2 GHz
+# grade's lock and constraints on its synthesized netlists
 ci:
 	$(MAKE) -j 3 bench-strip_unit bench-conv_engine place-strip_unit
 	$(MAKE) eco-ci
@@ -72,6 +77,7 @@ ci:
 	$(MAKE) floorplan-check-strip_unit
 	$(MAKE) early-place-strip_unit
 	$(MAKE) early-conv_engine
+	$(MAKE) early-1200
 
 # Whole sign-off. Both levels are built to GDS from the frozen sources and
 # the late change is applied to the signed-off partition (make eco). The

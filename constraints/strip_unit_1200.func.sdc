@@ -35,17 +35,19 @@ set outside [at_mean_arrival clk]
 # 60% of the period (500 of 833 ps), which covers its own clock skew against
 # our mean and the wire, and we keep 40% (333 ps) for the pin-to-register
 # path and the hold buffers that it may need.
-set registered_inputs [get_ports {rst_n bc_* in_* cfg_* scan_in*}]
+set registered_inputs [get_ports {rst_n bc_* in_* cfg_*}]
 set registered_outputs [get_ports {out_* st_*}]
 set_input_delay {*}$outside -max 500 $registered_inputs
 set_input_delay {*}$outside -min 0 $registered_inputs
 set_output_delay {*}$outside -max 500 $registered_outputs
 set_output_delay {*}$outside -min 0 $registered_outputs
 
-# The scan outputs have no partner register at the top. They cross the spine
-# to the top's scan ports, which keep the 470 ps of any synchronous port, so
-# the top needs 640 ps of the period and we keep 193 ps for the path from the
-# chain's last register.
+# The scan ports have no partner register at the top. They cross the spine
+# to and from the top's scan ports, which keep the 470 ps of any synchronous
+# port, so the top needs 640 ps of the period and we keep 193 ps for the
+# path to the chain's first register and from its last.
+set_input_delay {*}$outside -max 640 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 640 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

@@ -29,3 +29,83 @@ $(GRADE_LEVELS:%=check-%_1200): check-%_1200: grade-designs final-%_1200 signoff
 	signoff run signoff/$*_1200.toml --only $(GRADE_CHECKS) --out build/signoff_check_$*_1200
 
 .PHONY: grade-designs signoff-strip_unit_1200 signoff-conv_engine_1200 $(GRADE_LEVELS:%=check-%_1200)
+
+# Own target checks on the grade's netlists
+GRADE_SIGNOFF_DIR = build/signoff_$(1)_1200
+
+$(GRADE_LEVELS:%=slvt-%_1200): slvt-%_1200:
+	python3 scripts/slvt_share.py build/$*_1200/final.def
+
+$(GRADE_LEVELS:%=scan-shift-%_1200): scan-shift-%_1200:
+	python3 scripts/scan_shift.py $* build/$*_1200/final.v --chains build/$*_1200/scan_chains.txt \
+	  $(if $(filter conv_engine,$*),--partition-netlist build/strip_unit_1200/final.v) \
+	  --simulator "$(GATE_SIMULATOR)" --out build/scan_shift_1200/$*
+
+scan-shift-through-1200:
+	python3 scripts/scan_shift.py conv_engine build/conv_engine_1200/final.v --chains build/conv_engine_1200/scan_chains.txt \
+	  --partition-netlist build/strip_unit_1200/final.v --through-partitions --partition-chains build/strip_unit_1200/scan_chains.txt \
+	  --simulator "$(GATE_SIMULATOR)" --out build/scan_shift_1200/through
+
+$(GRADE_LEVELS:%=reset-xcheck-%_1200): reset-xcheck-%_1200:
+	python3 scripts/reset_xcheck.py $* build/$*_1200/final.v \
+	  $(if $(filter conv_engine,$*),--partition-netlist build/strip_unit_1200/final.v) \
+	  --bench $(ECO_SRC)/tests/reset_xcheck_$*_tb.sv --simulator "$(GATE_SIMULATOR)" --out build/reset_xcheck_1200/$*
+
+# Flat timing at 833 ps from both levels' sign-off netlists and parasitics
+flat-timing-1200:
+	env TIMER_HOOK=tools/timer_model.tcl python3 scripts/flat_timing.py --timer "$(TARGETS_TIMER)" \
+	  --constraints 'constraints/conv_engine_1200.{mode}.sdc' \
+	  --top-netlist $(call GRADE_SIGNOFF_DIR,conv_engine)/layout/final.v --top-spef '$(call GRADE_SIGNOFF_DIR,conv_engine)/parasitics/{process}.spef' \
+	  --partition-netlist $(call GRADE_SIGNOFF_DIR,strip_unit)/layout/final.v --partition-spef '$(call GRADE_SIGNOFF_DIR,strip_unit)/parasitics/{process}.spef' \
+	  --out build/targets/flat_1200
+
+idle-power-1200:
+	python3 scripts/idle_power.py --simulator "$(IDLE_SIMULATOR)" --timer "$(TARGETS_TIMER)" \
+	  --top-netlist $(call GRADE_SIGNOFF_DIR,conv_engine)/layout/final.v --partition-netlist $(call GRADE_SIGNOFF_DIR,strip_unit)/layout/final.v \
+	  --top-spef $(call GRADE_SIGNOFF_DIR,conv_engine)/parasitics/TT.spef --partition-spef $(call GRADE_SIGNOFF_DIR,strip_unit)/parasitics/TT.spef \
+	  --top-report $(call GRADE_SIGNOFF_DIR,conv_engine)/report.json --partition-report $(call GRADE_SIGNOFF_DIR,strip_unit)/report.json \
+	  --sdc constraints/conv_engine_1200.func.sdc --design $(GRADE_DESIGNS)/conv_engine.json --bench-include $(ECO_SRC)/tb \
+	  --out build/targets/power_1200
+
+# Static drop of both levels summed per rail
+drop-sum-1200:
+	python3 scripts/drop_sum.py $(call GRADE_SIGNOFF_DIR,strip_unit)/report.json $(call GRADE_SIGNOFF_DIR,conv_engine)/report.json
+
+# The grade's top keeps the released top's outline, pins and pin order
+abstract-check-1200: build/conv_engine/conv_engine.lef build/conv_engine_1200/conv_engine.lef
+	python3 scripts/abstract_check.py $^
+
+targets-1200:
+	$(MAKE) -k slvt-strip_unit_1200 slvt-conv_engine_1200 scan-shift-strip_unit_1200 scan-shift-conv_engine_1200 \
+	  scan-shift-through-1200 reset-xcheck-strip_unit_1200 reset-xcheck-conv_engine_1200 flat-timing-1200 \
+	  idle-power-1200 drop-sum-1200 floorplan-check-strip_unit_1200 floorplan-check-conv_engine_1200 abstract-check-1200
+
+# Hand-off views of the grade
+HANDOFF_BLOCKS_conv_engine_1200 := build/strip_unit_1200/strip_unit
+HANDOFF_VIEWS_conv_engine_1200 := $(foreach view,.lef _slow.lib _typical.lib _fast.lib,build/strip_unit_1200/strip_unit$(view))
+
+$(foreach level,$(GRADE_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_sdc,$(level),$(mode),build/$(level)_1200,build/$(level)_1200,$(level)_1200,$(level)_1200))))
+$(foreach level,$(GRADE_LEVELS),$(eval $(call handoff_spef,$(level),build/$(level)_1200,build/$(level)_1200)))
+
+views-1200: $(GRADE_BUILDS:%=final-%) $(GRADE_BUILDS:%=abstract-%) \
+  $(foreach level,$(GRADE_LEVELS),$(foreach mode,$(HANDOFF_MODES),build/$(level)_1200/handoff/$(level).$(mode).sdc) \
+    $(foreach corner,slow typical fast,build/$(level)_1200/handoff/$(level)_$(corner).spef))
+
+# Whole sign-off of the grade from the committed sources: both levels to GDS,
+# their sign-off (GRADE_SIGNOFF_FLAGS=--release makes them the release
+# runs), the own target checks and the hand-off views
+signoff-1200:
+	$(MAKE) -k signoff-strip_unit_1200 signoff-conv_engine_1200 targets-1200 views-1200
+
+.PHONY: $(GRADE_LEVELS:%=slvt-%_1200) $(GRADE_LEVELS:%=scan-shift-%_1200) $(GRADE_LEVELS:%=reset-xcheck-%_1200)
+.PHONY: scan-shift-through-1200 flat-timing-1200 idle-power-1200 drop-sum-1200 abstract-check-1200 targets-1200 views-1200 signoff-1200
+
+# The grade's constraints against its limits on the synthesized netlists, as
+# CI runs them
+$(GRADE_LEVELS:%=early-%_1200): early-%_1200: grade-designs build/%_1200/synth.v
+	signoff run signoff/$*_1200.toml --early build/$*_1200/synth.v --out build/signoff_early_$*_1200
+
+early-1200: $(GRADE_LEVELS:%=early-%_1200)
+
+.PHONY: early-1200 $(GRADE_LEVELS:%=early-%_1200)

@@ -58,11 +58,12 @@ name = ["clk_en"]
 modes = ["func"]
 input_ns = [0.0, 0.30]
 
-# The scan outputs cross the spine to the top's scan ports, which keep 470 ps
-# of their own.
+# The scan ports cross the spine to and from the top's scan ports, which keep
+# 470 ps of their own.
 [[timing.port]]
-name = ["scan_out*"]
+name = ["scan_in*", "scan_out*"]
 modes = ["func"]
+input_ns = [0.0, 0.64]
 output_ns = [0.0, 0.64]
 
 # Every other port is registered at the pin, and the top takes 60% of the

@@ -2,8 +2,6 @@
 
 # Clock tree
 # At 833 ps the 91 ps of skew that the released tree left is 11% of the
-# period, and hold repair spent most of its delay cells on it. The tree is
-# built to a tighter bound and evened out again once the memories hang on
-# it, before any hold repair.
-set clock_max_skew 25
+# period. The tree is evened out again once the memories hang on it, before
+# any hold repair.
 set clock_balance_skew 25
