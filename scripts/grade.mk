@@ -109,3 +109,38 @@ $(GRADE_LEVELS:%=early-%_1200): early-%_1200: grade-designs build/%_1200/synth.v
 early-1200: $(GRADE_LEVELS:%=early-%_1200)
 
 .PHONY: early-1200 $(GRADE_LEVELS:%=early-%_1200)
+
+# Starting report: the released layouts timed at 833 ps under the grade's
+# constraints, from their own databases and sign-off parasitics, at each
+# level and flat, by path class. RELEASE_BUILD names the folder of a build
+# of the released design (make signoff) when it is not this one.
+RELEASE_BUILD ?= build
+GRADE_START := build/grade_start
+grade_start_process = $(if $(filter slow,$(1)),SS,FF)
+
+define grade_start_run
+$(GRADE_START)/$(1)_$(2).log: scripts/grade_start.tcl scripts/target_views.tcl
+	@mkdir -p $(GRADE_START)
+	env LEVEL=$(1) CORNER=$(2) MODE=func REPORT=$(GRADE_START)/$(1)_$(2).paths \
+	  $(if $(filter strip_unit,$(1)),SDC=constraints/strip_unit_1200.func.sdc DATABASE=$(RELEASE_BUILD)/strip_unit_eco/final.odb \
+	    SPEF=$(RELEASE_BUILD)/signoff_strip_unit_eco/parasitics/$(call grade_start_process,$(2)).spef) \
+	  $(if $(filter conv_engine,$(1)),SDC=constraints/conv_engine_1200.func.sdc DATABASE=$(RELEASE_BUILD)/conv_engine/final.odb \
+	    SPEF=$(RELEASE_BUILD)/signoff_conv_engine_eco/parasitics/$(call grade_start_process,$(2)).spef \
+	    PARTITION_VIEW=$(RELEASE_BUILD)/strip_unit_eco/strip_unit_$(2).lib) \
+	  $(if $(filter flat,$(1)),SDC=constraints/conv_engine_1200.func.sdc \
+	    TOP_NETLIST=$(RELEASE_BUILD)/signoff_conv_engine_eco/layout/final.v PARTITION_NETLIST=$(RELEASE_BUILD)/signoff_strip_unit_eco/layout/final.v \
+	    TOP_SPEF=$(RELEASE_BUILD)/signoff_conv_engine_eco/parasitics/$(call grade_start_process,$(2)).spef \
+	    PARTITION_SPEF=$(RELEASE_BUILD)/signoff_strip_unit_eco/parasitics/$(call grade_start_process,$(2)).spef) \
+	  TIMER_HOOK=tools/timer_model.tcl $(TARGETS_TIMER) scripts/grade_start.tcl > $$@.part 2>&1 \
+	  || { tail -n 20 $$@.part; exit 1; }
+	grep -q '^grade: done' $$@.part || { tail -n 20 $$@.part; exit 1; }
+	mv $$@.part $$@
+endef
+
+$(foreach level,strip_unit conv_engine flat,$(foreach corner,slow fast,$(eval $(call grade_start_run,$(level),$(corner)))))
+
+grade-start: $(foreach level,strip_unit conv_engine flat,$(foreach corner,slow fast,$(GRADE_START)/$(level)_$(corner).log))
+	grep -h '^grade: ' $^ > $(GRADE_START)/summary.txt
+	cat $(GRADE_START)/summary.txt
+
+.PHONY: grade-start
