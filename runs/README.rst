@@ -417,3 +417,25 @@ column.
      - 0
      - 5,733 and 4,774 (changed); 5,722 and 4,774 (frozen)
      - signoff-4.rst
+   * - grade-start
+     - 1e9bf6f
+     - both, flat
+     - released layouts at 833 ps
+     - -96.4 (partition), -72.8 (top), -72.9 (flat)
+     - n/a
+     - +8.6 (top, FF)
+     - n/a
+     - n/a
+     - n/a
+     - grade-1200.rst
+   * - grade-1 to grade-4
+     - 0f286f8 (grade-4)
+     - strip_unit_1200, conv_engine_1200
+     - GDS (flow's final report)
+     - +13.1 and +16.5 (grade-4)
+     - 0
+     - +4.9 and +11.4 (grade-4)
+     - n/a
+     - n/a
+     - n/a
+     - grade-1200.rst

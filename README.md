@@ -85,6 +85,21 @@ for `strip_unit` and `conv_engine`, setup +37.1 and +80.5 ps, hold +12.1 and
 +8.7 ps, flat +37.1/+10.8 ps, idle power 4.79% (4.171 of 86.997 mW), every
 target script passed.
 
+### 1.2 GHz grade (open)
+
+Release 1.0 is commit 55aceed (the tag `v1.0`, which a clone of main does
+not carry). A 1.2 GHz grade of the same function in the same outlines is
+under way and is **not signed off**; release 1.1 has not been made. At
+commit 226b701 both levels of the grade reach GDS with the flow's final
+timing met at 833 ps (partition +13.1 ps setup, +4.9 ps hold; top +16.5 ps
+and +11.4 ps; grade-4), but no whole sign-off, flat timing, target check or
+hand-off view of the grade has run, and the top's tree keeps 66.8 ps of
+skew with 3,612 hold delay cells. The starting report (the released
+layouts at 833 ps), the runs and what is left are in runs/grade-1200.rst.
+`make grade-start`, `make signoff-1200` and `make early-1200` (in CI) are
+the grade's targets; only the last has been seen to pass from a clean
+checkout.
+
 ### Open items
 
 None of the targets is open. What was not done or not checked:
