@@ -355,3 +355,137 @@ Known weak points
   corner's mean. In such sessions on the flow's extraction of routes 4
   and 7 the port slacks moved by up to 0.2 ps in the partition and 1.5 ps
   at the top. The file was not timed on sign-off's own extraction.
+
+The 1.2 GHz grade
+-----------------
+
+The grade is a second implementation of the shipped function (half-to-even
+rounding) for a faster bin of the same slot: ``clk`` at 833 ps (1.2 GHz) at
+the same slow corner, with the same 28 ps setup and 8 ps hold uncertainty,
+5% derates and 10% on the memories. It is synthesized from the same patched
+copy of the sources as release 1.0 and laid out anew at both levels, in the
+same outlines. 1.06 GHz (release 1.0) stays the product that ships today,
+and nothing above changes with the grade. Everything that is not named here
+is as above.
+
+Status: both levels of the grade give SIGNOFF PASS, and flat timing and
+every target script pass on its netlists (grade-5 in runs/grade-1200.rst,
+``make signoff-1200`` at commit 41f4b40). Release 1.1 is the release run of
+both grade configurations; the README names its commit.
+
+Views
+~~~~~
+
+``make views-1200`` writes the same set of views as the table above, under
+``build/strip_unit_1200/`` and ``build/conv_engine_1200/`` (``<dir>`` is
+``<level>_1200``). The top's views include the grade's partition in all
+four placements.
+
+The top's abstract has release 1.0's outline, pins, pin shapes and pin
+order (``make abstract-check-1200``, which compares the two abstracts and
+fails on any moved pin), so the pin tables above serve the grade. The
+grade's partition also kept every pin of 1.0's partition where it was.
+
+Clocks
+~~~~~~
+
+=========  ============================  ==============================  ============================
+Corner     ``clk``, mean at registers    ``pclk``, mean at registers     ``clk``, partition alone
+=========  ============================  ==============================  ============================
+slow       378.0 ps (1.0: 358.2)         66.3 ps (65.8)                  208.7 ps (209.8)
+typical    281.6 ps (265.3)              48.0 ps (48.2)                  152.0 ps (152.8)
+fast       227.6 ps (213.0)              37.6 ps (38.2)                  120.2 ps (120.9)
+=========  ============================  ==============================  ============================
+
+The means are those that ``make views-1200`` printed in grade-5. The chip
+must clock the NoC's registers about 20 ps later against the block's
+``clk`` pin than for release 1.0, or give that out of its own budget.
+
+The top's tree is evened out once the memories hang on it and before any
+hold repair (``clock_balance_skew`` in the grade's settings). In grade-5
+the tree step estimated 74.8 ps of skew before that round and 66.8 ps
+after it, with insertion from 165.4 ps (the partitions' ``clk`` pins, ahead
+of the partitions' own insertion) to 411.5 ps, and sign-off measured
+71.2 ps of clock skew at the top (release 1.0: 91.1 ps). The top holds
+3,973 delay cells (``HB*``) against 2,328 in release 1.0; hold repair placed
+3,612 of them against 2,166. The balancing did not bring the hold cells
+down (runs/grade-1200.rst).
+
+Budgets
+~~~~~~~
+
+The top's port budgets are those of release 1.0 in time (AXI and the
+``clk`` scan ports 470 ps, APB 2.0 ns on ``pclk``, scan shift at 10 ns),
+so that the chip's side of every port is unchanged. The resets, the
+crossings between ``clk`` and ``pclk`` and the descriptor paths are bounded
+by one core period, now 833 ps.
+
+=========================  =========================  ==========================
+Partition ports            ``func``                   ``shift``
+=========================  =========================  ==========================
+registered ports           0 to 500 ps, in and out    0 to 4.0 ns, in and out
+``scan_in``, ``scan_out``  0 to 640 ps, in and out    0 to 4.0 ns, in and out
+``clk_en``                 0 to 300 ps, in            0 to 4.0 ns, in
+=========================  =========================  ==========================
+
+The registered ports keep 60% of the period for the top, as in release
+1.0. ``clk_en`` keeps 60% of what is left after the root gate's early
+clock (as above, with 833 ps). The scan ports have no partner register at
+the top: they cross the spine straight to the top's scan ports, and the
+starting report (runs/grade-1200.rst) showed that the top needs 640 ps
+for that wire and its 470 ps port budget, so the partition ends and starts
+each chain on the register nearest its scan pin.
+
+Timing
+~~~~~~
+
+=========================  ================  =================  ================
+Figure (ps)                strip_unit_1200   conv_engine_1200   flat, both
+=========================  ================  =================  ================
+setup, slow (sign-off)     +11.3             +8.8               +21.7
+hold, fast (sign-off)      +5.6              +10.5              +10.5
+paths across partition     n/a               n/a                +24.7, +14.3
+pins (setup, hold)
+=========================  ================  =================  ================
+
+The first two rows are sign-off's slacks on its own extraction and the
+flat timing of ``make flat-timing-1200``, all in grade-5. The hand-off SDCs
+of the grade, read back as above, gave these slacks on the flow's
+extraction
+(worst setup and hold; all compared slacks equal):
+
+======================  =========  ===============  ===============  ===============  ======
+Level                   Mode       Slow (ps)        Typical (ps)     Fast (ps)        Slacks
+======================  =========  ===============  ===============  ===============  ======
+``strip_unit_1200``     ``func``   +9.9, +23.6      +58.6, +13.8     +86.2, +5.6      2,568
+``strip_unit_1200``     ``shift``  +5,633.7, +23.6  +5,737.9, +13.8  +5,796.8, +5.6   2,568
+``conv_engine_1200``    ``func``   +5.8, +30.8      +107.9, +19.3    +155.0, +10.9    2,754
+``conv_engine_1200``    ``shift``  +502.8, +30.8    +617.2, +19.3    +679.4, +10.9    2,748
+======================  =========  ===============  ===============  ===============  ======
+
+Setup margins are a tenth of release 1.0's: the grade closes 833 ps with
+about 10 ps to spare at each level. The partition's thinnest hold is
+5.6 ps at the fast corner, and flat timing, where hold inside a partition
+reads a few picoseconds worse than alone, kept 10.5 ps.
+
+Power, drop and cells
+~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ==================  ==================
+Figure                                 Grade (grade-5)     Release 1.0
+=====================================  ==================  ==================
+workload power, partition (TT)         108.1 mW            95.3 mW
+workload power, block (TT)             519.0 mW            457.7 mW
+idle standard-cell power               5.51% of full load  4.79%
+drop, partition VDD / VSS              0.87% / 0.73%       0.77% / 0.65%
+drop, top VDD / VSS                    1.28% / 1.12%       1.11% / 1.00%
+drop, both levels VDD / VSS (3%)       2.15% / 1.85%       1.88% / 1.65%
+SLVT share, partition / top (28%)      9.19% / 7.34%       2.87% / 4.33%
+standard-cell area, partition / top    5,815 / 4,858 um2   5,733 / 4,774 um2
+=====================================  ==================  ==================
+
+Power and drop grow with the clock: the memories' power is scaled by
+943/833 in the grade's limits (3.40, 5.66 and 1.70 mW), and most of the
+block's power is theirs. The supply feed points are those of release 1.0's
+grid, written again from the grade's routed supply pins
+(``signoff/*_1200.sources.toml``).

@@ -367,3 +367,50 @@ no netlist for the block. The changed partition's netlist runs in all four
 places in ``make targets-eco`` (scan shift end to end, reset check) and in
 idle power. Not run: the whole bench on the top's netlist with the changed
 partition's netlist inside, and a mutant draw with other seeds.
+
+The 1.2 GHz grade
+-----------------
+
+The grade implements the changed design's function, so its bench is the
+changed design's, which is locked: sign-off of ``strip_unit_1200`` and
+``conv_engine_1200`` runs the same bench, coverage and mutant draw on the
+grade's netlists (grade-5, runs/grade-1200.rst). Both passed: bench 12 and
+13 items, coverage at the figures of the late change above, mutants 28 of
+30 and 29 of 30 (control 18 of 20 at both), gate-level runs on the
+synthesized and the final netlists, 18 items at each level. The surviving
+mutants are the same ones as in the table above. CI runs the grade's lock
+and its ``--early`` checks only (``make early-1200``), since its bench is
+the one that ``make eco-ci`` already runs.
+
+``make targets-1200`` runs the own target scripts on the grade's routed
+netlists: SLVT share, scan shift through every chain of each level and end
+to end through the partitions' netlists, the four-state reset check, flat
+timing, idle power, the drop summed over both levels, the floorplan check
+of each level and the abstract check below. All passed in grade-5.
+
+Two scripts serve the grade alone, and each was seen to fail on a bad
+input:
+
+* ``scripts/abstract_check.py`` compares the grade's top abstract with
+  release 1.0's: outline, pin names, direction and use, every pin shape,
+  and the order of the pins along each edge. On a copy of the grade's
+  abstract with ``scan_in[16]`` moved 10 um along the south edge it
+  failed, naming the shape and the five pins out of order::
+
+     pin shapes: MISS, 1 of 542 common pins differ
+       scan_in[16]: M7 RECT 252.48 0 252.512 0.07 became M7 RECT 262.48 0 262.512 0.07
+     pin order: MISS, 5 pins out of place (north 496, east 0, south 44, west 0, on no edge 2)
+     FAIL: /tmp/moved.lef differs from build/conv_engine/conv_engine.lef
+
+* ``scripts/drop_sum.py`` reads the static drop per rail of each level
+  from sign-off's reports and sums it. With the top's VDD drop raised to
+  2.28% in a copy of its report it failed on both the top's 2% and the
+  summed 3%; with the partition's report given twice it failed as well::
+
+     drop_sum: MISS VDD drop of conv_engine is 2.284%, over 2%
+     drop_sum: MISS VDD drop of both levels is 3.150%, over 3%
+     FAIL: 2 drop limits missed
+
+Not run on the grade: a mutant draw with other seeds, and the whole bench
+on the top's netlist with the partition's netlist inside (as for the late
+change).

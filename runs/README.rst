@@ -407,9 +407,9 @@ column.
      - 5,733 and 4,774
      - signoff-4.rst
    * - clean-4
-     - 55aceed (v1.0)
+     - 55aceed (release 1.0)
      - both, changed and frozen
-     - ``make signoff ECO_SIGNOFF_FLAGS=--release`` from a clean checkout of the tag, lock compared: the verdicts and figures of clean-3
+     - ``make signoff ECO_SIGNOFF_FLAGS=--release`` from a clean checkout of 55aceed, lock compared: the verdicts and figures of clean-3
      - partition +37.1, top +80.5, flat +37.1
      - 0
      - partition +12.1, top +8.7, flat +10.8 (FF)
@@ -435,6 +435,28 @@ column.
      - +13.1 and +16.5 (grade-4)
      - 0
      - +4.9 and +11.4 (grade-4)
+     - n/a
+     - n/a
+     - n/a
+     - grade-1200.rst
+   * - grade-5
+     - 41f4b40
+     - strip_unit_1200, conv_engine_1200, flat
+     - ``make signoff-1200`` on an empty build, then ``--record`` of each level: SIGNOFF PASS for both, flat timing and every target script passed, hand-off views written
+     - +11.3 and +8.8, flat +21.7
+     - 0
+     - +5.6 and +10.5, flat +10.5 (FF)
+     - 0
+     - 0
+     - 5,815 and 4,858
+     - grade-1200.rst
+   * - grade-6
+     - 41f4b40 with the top's balancing round off
+     - conv_engine_1200
+     - GDS (flow's final report), control for the balancing round
+     - +9.5
+     - 0
+     - +10.5
      - n/a
      - n/a
      - n/a

@@ -200,11 +200,11 @@ files are missing or changed``, and every figure is the one that clean-3
 gave. The working checkout held uncommitted documentation during rel-1;
 sign-off read none of it.
 
-clean-4 (the tag v1.0, commit 55aceed)
---------------------------------------
+clean-4 (release 1.0, commit 55aceed)
+-------------------------------------
 
-To show that a clean checkout of the tag reproduces the README's verdicts,
-the same command ran once more on a fresh clone checked out at ``v1.0``,
+To show that a clean checkout of the release reproduces the README's verdicts,
+the same command ran once more on a fresh clone checked out at commit 55aceed (release 1.0),
 this time beside the lock folder, with ``build/`` a link to an empty folder
 under /var/cache::
 

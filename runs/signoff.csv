@@ -20,6 +20,27 @@ conv_engine,setup_slack_ns,0.080506
 conv_engine,synth_cells,19170
 conv_engine,timed_endpoints,37288
 conv_engine,wire_length_um,590279
+conv_engine_1200,bench_busy_end_ns,368564
+conv_engine_1200,bench_busy_start_ns,93.8
+conv_engine_1200,bench_cycles,442341
+conv_engine_1200,bench_idle_end_ns,23453.8
+conv_engine_1200,bench_idle_start_ns,83.8
+conv_engine_1200,bench_one_layer_tile_cycles,256
+conv_engine_1200,bench_tile_cycles,256
+conv_engine_1200,bench_two_layer_tile_cycles,256
+conv_engine_1200,cell_area_um2,4858.1
+conv_engine_1200,core_area_um2,109803
+conv_engine_1200,die_area_um2,112765
+conv_engine_1200,excepted_endpoints,1108
+conv_engine_1200,exceptions,25
+conv_engine_1200,hold_slack_ns,0.010492
+conv_engine_1200,max_delays_ns,0.833
+conv_engine_1200,period_ns,0.833
+conv_engine_1200,power_mw,518.992
+conv_engine_1200,setup_slack_ns,0.008797
+conv_engine_1200,synth_cells,19083
+conv_engine_1200,timed_endpoints,37288
+conv_engine_1200,wire_length_um,601066
 conv_engine_eco,bench_busy_end_ns,417204
 conv_engine_eco,bench_busy_start_ns,93.8
 conv_engine_eco,bench_cycles,442323
@@ -61,6 +82,26 @@ strip_unit,setup_slack_ns,0.037097
 strip_unit,synth_cells,34206
 strip_unit,timed_endpoints,30622
 strip_unit,wire_length_um,315173
+strip_unit_1200,bench_busy_end_ns,368564
+strip_unit_1200,bench_busy_start_ns,93.8
+strip_unit_1200,bench_cycles,442341
+strip_unit_1200,bench_idle_end_ns,23453.8
+strip_unit_1200,bench_idle_start_ns,83.8
+strip_unit_1200,bench_one_layer_tile_cycles,256
+strip_unit_1200,bench_tile_cycles,256
+strip_unit_1200,bench_two_layer_tile_cycles,256
+strip_unit_1200,cell_area_um2,5814.97
+strip_unit_1200,core_area_um2,18054
+strip_unit_1200,die_area_um2,19240
+strip_unit_1200,excepted_endpoints,0
+strip_unit_1200,exceptions,2
+strip_unit_1200,hold_slack_ns,0.005586
+strip_unit_1200,period_ns,0.833
+strip_unit_1200,power_mw,108.142
+strip_unit_1200,setup_slack_ns,0.011293
+strip_unit_1200,synth_cells,34802
+strip_unit_1200,timed_endpoints,30622
+strip_unit_1200,wire_length_um,319632
 strip_unit_eco,bench_busy_end_ns,417204
 strip_unit_eco,bench_busy_start_ns,93.8
 strip_unit_eco,bench_cycles,442323

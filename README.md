@@ -21,7 +21,7 @@ frozen and the changed design.*
 
 ## Status
 
-**Release 1.0 is the tag `v1.0`.** It ships the changed design: the frozen
+**Release 1.0 is commit 55aceed.** It ships the changed design: the frozen
 top `conv_engine` with the changed partition `strip_unit` (half-to-even
 rounding, taken as an ECO on the signed-off partition) in all four
 placements. One `make signoff ECO_SIGNOFF_FLAGS=--release` from a clean
@@ -47,11 +47,11 @@ for `strip_unit_eco` (30 checks) and `conv_engine_eco` (31 checks), lock
 passed, every figure as in clean-3. Commits after 60630ed change
 documentation, run records, the changed partition's picture and the output
 folders of `make release`, which `make signoff` does not run
-(`git diff --stat 60630ed v1.0`), so a clean checkout of the tag builds and
+(`git diff --stat 60630ed 55aceed`), so a clean checkout of 55aceed builds and
 judges what clean-3 built and judged. It did: clean-4, the same command
-from a clean checkout of `v1.0` beside the lock folder (1 hour 55 minutes),
+from a clean checkout of 55aceed beside the lock folder (1 hour 55 minutes),
 gave the same verdicts and figures with the lock compared in all four
-sign-off runs (runs/signoff-4.rst; recorded in the commit after the tag).
+sign-off runs (runs/signoff-4.rst; recorded in the commit after 55aceed).
 `signoff/pending` is empty. The figures below come
 from clean-3 unless the row names another run.
 
@@ -85,20 +85,43 @@ for `strip_unit` and `conv_engine`, setup +37.1 and +80.5 ps, hold +12.1 and
 +8.7 ps, flat +37.1/+10.8 ps, idle power 4.79% (4.171 of 86.997 mW), every
 target script passed.
 
-### 1.2 GHz grade (open)
+### 1.2 GHz grade
 
-Release 1.0 is commit 55aceed (the tag `v1.0`, which a clone of main does
-not carry). A 1.2 GHz grade of the same function in the same outlines is
-under way and is **not signed off**; release 1.1 has not been made. At
-commit 226b701 both levels of the grade reach GDS with the flow's final
-timing met at 833 ps (partition +13.1 ps setup, +4.9 ps hold; top +16.5 ps
-and +11.4 ps; grade-4), but no whole sign-off, flat timing, target check or
-hand-off view of the grade has run, and the top's tree keeps 66.8 ps of
-skew with 3,612 hold delay cells. The starting report (the released
-layouts at 833 ps), the runs and what is left are in runs/grade-1200.rst.
-`make grade-start`, `make signoff-1200` and `make early-1200` (in CI) are
-the grade's targets; only the last has been seen to pass from a clean
-checkout.
+A 1.2 GHz grade of the same function (half-to-even rounding) in the same
+outlines, with the top's pins and pin order of release 1.0, implemented
+anew at both levels from the same patched sources (doc/integration.rst,
+The 1.2 GHz grade). `make signoff-1200` rebuilds it from a clean checkout
+and judges it. In grade-5 (`make signoff-1200` at commit 41f4b40, then
+`signoff run ... --record` of each level, runs/grade-1200.rst) both
+levels gave **SIGNOFF PASS**, and flat timing and every own target script
+passed on its netlists. Release 1.1 has not been made yet (see below).
+1.06 GHz (release 1.0) stays the product that ships.
+
+| Target | Limit | Grade, 833 ps (grade-5) | Release 1.0 (clean-3) |
+|---|---|---|---|
+| Partition, extracted | setup and hold >= 0 | SIGNOFF PASS; setup +11.3 ps (SS), hold +5.6 ps (FF) | +37.1 ps, +12.1 ps at 943 ps |
+| Top, extracted | setup and hold >= 0 | SIGNOFF PASS; setup +8.8 ps (SS), hold +10.5 ps (FF) | +80.5 ps, +8.7 ps |
+| Flat timing across both levels | setup and hold >= 0 | +21.7 ps, +10.5 ps, both modes, SS and FF; +24.7 and +14.3 ps across partition pins (`make flat-timing-1200`) | +37.1 ps, +10.8 ps |
+| Cycles per tile | at most 256 | 256 (the locked bench in both sign-off runs) | 256 |
+| Top's outline, pins, pin order | those of 1.0 | equal (`make abstract-check-1200`); the partition's pins also unmoved | n/a |
+| Top's clock skew | (even tree before hold repair) | 71.2 ps at sign-off; tree step 74.8 ps before balancing, 66.8 ps after | 91.1 ps |
+| Top's delay cells | none | 3,973 `HB*` cells, 3,612 of them from hold repair | 2,328 and 2,166 |
+| SLVT share of cells | at most 28% | 9.19% partition, 7.34% top (`make targets-1200`) | 2.87%, 4.33% |
+| Idle standard-cell power | at most 15% of full load | 5.51% (4.912 of 89.107 mW at TT, 99.69% of pins from gate-level simulation) | 4.79% |
+| Static IR drop, partition / top | 1.0% / 2.0% | VDD 0.87% / 1.28%, VSS 0.73% / 1.12% | 0.77% / 1.11%, 0.65% / 1.00% |
+| Static IR drop, both levels | 3% per rail | VDD 2.15%, VSS 1.85% (`make drop-sum-1200`) | 1.88%, 1.65% |
+| Scan shift, reset check | every chain, no unknown control output | 4 and 21 chains shift, and end to end through the partitions; no unknown control output | the same |
+| Floorplan check, channels | at most 12 um | 0 missed at each level; 10.46 um | 10.5 um |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode | written (`make views-1200`); the four SDCs read back alone, 0 slacks differ | the same |
+| Cells | 26,000 and 15,000 planned | 34,802 and 19,083 synthesized, 39,362 and 28,752 placed | 34,459 and 19,170; 38,623 and 26,812 |
+
+The grade keeps about 10 ps of setup at each level, a tenth of release
+1.0's margin, and its top needs 1,645 more delay cells than 1.0's, most of
+them in front of the partner registers and the AXI master's registers
+(runs/grade-1200.rst gives the cause). The starting report (the released
+layouts at 833 ps), every layout run and the control without the
+balancing round are in runs/grade-1200.rst. `make grade-start`,
+`make signoff-1200` and `make early-1200` (in CI) are the grade's targets.
 
 ### Open items
 
