@@ -436,6 +436,26 @@ starting report (runs/grade-1200.rst) showed that the top needs 640 ps
 for that wire and its 470 ps port budget, so the partition ends and starts
 each chain on the register nearest its scan pin.
 
+At the top the partner registers beside the partition pins keep the
+floorplan of release 1.0 (within 25 um of their pins, 22.0 um at most in
+the grade) and take the top's 500 ps of each partition port. The weight
+broadcast keeps its stages and so its latency in cycles: the address
+reaches each lane's operand register within the same six cycles, now of
+833 ps. In the released layout timed at 833 ps (starting report) its
+stages already met: the read registers +50.2 ps, the macro read +81.2 ps,
+the copy +104.8 ps, the issue +149.9 ps, and the lanes' group and operand
+registers in the partition +187.7 ps and +309.4 ps, so they needed no
+gain.
+
+What each class had to gain, from the starting report: the partition's
+product register 73 ps, output transform 66 ps, input transform 48 ps,
+accumulator loop 48 ps and scan ports 96 ps; the top's AXI class 29 ps and
+scan ports 73 ps. Synthesis under the grade's constraints and the flow's
+sizing, buffering and Vt repair (SLVT from 2.87% to 9.19% of the
+partition's cells) closed the inner classes; the scan ports closed with
+the 640 ps budget and the chain ends above. Useful skew, placement regions
+and the partition's floorplan were not changed.
+
 Timing
 ~~~~~~
 

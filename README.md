@@ -171,6 +171,15 @@ None of the targets is open. What was not done or not checked:
 - The memories have no layout in the kit: their cells are empty in the GDS,
   and power and drop rest on their Liberty power plus the specification's
   figures.
+- The 1.2 GHz grade keeps about 10 ps of setup at each level (partition
+  +11.3 ps, top +8.8 ps) and 5.6 ps of hold inside the partition at the
+  fast corner (10.5 ps flat). Its top holds 3,973 delay cells against
+  release 1.0's 2,328: the grade's partition drives its outputs 10 to 13 ps
+  faster at FF, which the partner registers pay in hold cells, and the
+  top's balancing round did not remove them (runs/grade-1200.rst).
+- The grade's tree step evens the top's tree to an estimated 66.8 ps, not
+  to the 25 ps it asks for; sign-off reads 71.2 ps of clock skew, 8.5% of
+  the grade's period.
 
 ## Test
 
