@@ -370,8 +370,10 @@ is as above.
 
 Status: both levels of the grade give SIGNOFF PASS, and flat timing and
 every target script pass on its netlists (grade-5 in runs/grade-1200.rst,
-``make signoff-1200`` at commit 41f4b40). Release 1.1 is the release run of
-both grade configurations; the README names its commit.
+``make signoff-1200`` at commit 41f4b40). Release 1.1 is commit 6130aad,
+whose release runs of both grade configurations from a clean checkout
+(rel-1.1) gave the same verdicts and figures; the chip takes the grade's
+views from a build of that commit.
 
 Views
 ~~~~~

@@ -461,3 +461,14 @@ column.
      - n/a
      - n/a
      - grade-1200.rst
+   * - rel-1.1
+     - 6130aad (release 1.1)
+     - strip_unit_1200, conv_engine_1200, flat
+     - ``make signoff-1200 GRADE_SIGNOFF_FLAGS=--release`` from a clean checkout, lock compared: SIGNOFF PASS for both as release runs, every target script, hand-off views
+     - +11.3 and +8.8, flat +21.7
+     - 0
+     - +5.6 and +10.5, flat +10.5 (FF)
+     - 0
+     - 0
+     - 5,815 and 4,858
+     - grade-1200.rst

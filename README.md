@@ -94,8 +94,13 @@ The 1.2 GHz grade). `make signoff-1200` rebuilds it from a clean checkout
 and judges it. In grade-5 (`make signoff-1200` at commit 41f4b40, then
 `signoff run ... --record` of each level, runs/grade-1200.rst) both
 levels gave **SIGNOFF PASS**, and flat timing and every own target script
-passed on its netlists. Release 1.1 has not been made yet (see below).
-1.06 GHz (release 1.0) stays the product that ships.
+passed on its netlists. **Release 1.1 is commit 6130aad**: the same
+command with `GRADE_SIGNOFF_FLAGS=--release` from a clean checkout of it
+beside the lock folder (rel-1.1, 65 minutes on eight threads) gave SIGNOFF
+PASS for `strip_unit_1200` and `conv_engine_1200` as release runs with
+the lock and the recorded figures compared, every target script passing
+and the hand-off views written, all with grade-5's figures. 1.06 GHz
+(release 1.0) stays the product that ships.
 
 | Target | Limit | Grade, 833 ps (grade-5) | Release 1.0 (clean-3) |
 |---|---|---|---|
