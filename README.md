@@ -100,7 +100,10 @@ beside the lock folder (rel-1.1, 65 minutes on eight threads) gave SIGNOFF
 PASS for `strip_unit_1200` and `conv_engine_1200` as release runs with
 the lock and the recorded figures compared, every target script passing
 and the hand-off views written, all with grade-5's figures. 1.06 GHz
-(release 1.0) stays the product that ships.
+(release 1.0) stays the product that ships. The grade's layouts look like
+1.0's: doc/images/conv_engine_1200_routed.png and
+doc/images/strip_unit_1200_routed.png (grade-5's layouts, drawn by
+`make doc/images/conv_engine_1200_routed.png` and its partition's twin).
 
 | Target | Limit | Grade, 833 ps (grade-5) | Release 1.0 (clean-3) |
 |---|---|---|---|
