@@ -472,3 +472,14 @@ column.
      - 0
      - 5,815 and 4,858
      - grade-1200.rst
+   * - clean-6
+     - 492e555
+     - both, changed and frozen (release 1.0's design)
+     - ``make signoff ECO_SIGNOFF_FLAGS=--release`` from a clean checkout after the grade's script changes, lock compared: the verdicts and figures of clean-3, exit 0
+     - partition +37.1, top +80.5, flat +37.1
+     - 0
+     - partition +12.1, top +8.7, flat +10.8 (FF)
+     - 0
+     - 0
+     - 5,733 and 4,774 (changed); 5,722 and 4,774 (frozen)
+     - grade-1200.rst

@@ -52,6 +52,9 @@ judges what clean-3 built and judged. It did: clean-4, the same command
 from a clean checkout of 55aceed beside the lock folder (1 hour 55 minutes),
 gave the same verdicts and figures with the lock compared in all four
 sign-off runs (runs/signoff-4.rst; recorded in the commit after 55aceed).
+After the 1.2 GHz grade's script changes the same command ran once more
+from a clean checkout of 492e555 (clean-6, runs/grade-1200.rst): exit 0,
+the same four SIGNOFF PASS verdicts and clean-3's figures.
 `signoff/pending` is empty. The figures below come
 from clean-3 unless the row names another run.
 
