@@ -3,7 +3,7 @@
 # The netlist may carry cells of any flavour once layout has repaired it, so
 # every SS library is listed beside the level's macros.
 
-lassign $argv top library_list findings job_file
+lassign $argv top library_list findings job_file hints
 
 set channel [open $library_list]
 set macros [lsearch -all -inline -not [split [string trim [read $channel]] \n] *asap7sc7p5t_*]
@@ -43,7 +43,12 @@ if {[llength [dict get $clocks $top]] > 1} {
   puts $channel "control_rule: off"
 }
 puts $channel "constants: {scan_en: 0}"
-puts $channel "hints: \['in/stages'\]"
+# A netlist with clock gates from synthesis is proved with its hints, which
+# hold the stages too
+if {$hints eq ""} {
+  set hints in/stages
+}
+puts $channel "hints: \['$hints'\]"
 puts $channel "budget_wall_s: 1800"
 puts $channel "threads: 4"
 puts $channel "report_json: 'report.json'"

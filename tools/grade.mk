@@ -47,3 +47,29 @@ PNR_LAST_ECO_conv_engine_$(GRADE) := 9_eco_shift.odb
 $(foreach build,$(GRADE_BUILDS),$(eval $(call pnr_level,$(build))))
 $(foreach build,$(GRADE_BUILDS),$(eval $(call pnr_views,$(build))))
 $(foreach build,$(GRADE_BUILDS),$(eval $(call pnr_late_level,$(build))))
+
+# The 1.2 GHz grade, whose clock gates from synthesis need the hints:
+# eqcheck_grade LEVEL NAME NETLIST
+define eqcheck_grade
+	@rm -rf build/$(1)_$(GRADE)/eq_$(2)
+	@mkdir -p build/$(1)_$(GRADE)/eq_$(2)/in
+	gatesyn ref --top $(1) $$(sed 's/^/--lib /' build/$(1)_$(GRADE)/libraries.txt) \
+	  $(if $(filter conv_engine,$(1)),--blackbox strip_unit) --remove-port scan_out \
+	  --findings build/$(1)_$(GRADE)/eq_$(2)/in/findings.txt -o build/$(1)_$(GRADE)/eq_$(2)/in/ref.v \
+	  $(call grade_rtl_files,$(1)) > build/$(1)_$(GRADE)/eq_$(2)/ref.log 2>&1 \
+	  || { tail -n 20 build/$(1)_$(GRADE)/eq_$(2)/ref.log; exit 1; }
+	tclsh tools/drop_outputs.tcl $(3) build/$(1)_$(GRADE)/eq_$(2)/in/net.v scan_out
+	cp -r build/$(1)_$(GRADE)/hints build/$(1)_$(GRADE)/eq_$(2)/in/hints
+	tclsh tools/eqcheck_job.tcl $(1) build/$(1)_$(GRADE)/libraries.txt \
+	  build/$(1)_$(GRADE)/eq_$(2)/in/findings.txt build/$(1)_$(GRADE)/eq_$(2)/job.yaml in/hints
+	cd $$(realpath build/$(1)_$(GRADE)/eq_$(2)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep -h 'Verdict' eqcheck.out | cut -c 1-400; exit $$status
+endef
+
+$(GRADE_LEVELS:%=equiv-%_$(GRADE)): equiv-%_$(GRADE): build/%_$(GRADE)/synth.v
+	$(call eqcheck_grade,$*,synth,build/$*_$(GRADE)/synth.v)
+
+$(GRADE_LEVELS:%=equiv-place-%_$(GRADE)): equiv-place-%_$(GRADE): build/%_$(GRADE)/place.v
+	$(call eqcheck_grade,$*,place,build/$*_$(GRADE)/place.v)
+
+.PHONY: $(GRADE_LEVELS:%=equiv-%_$(GRADE)) $(GRADE_LEVELS:%=equiv-place-%_$(GRADE))

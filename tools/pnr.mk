@@ -137,7 +137,7 @@ $(PNR_BUILD)/$(1)/8_route.odb: $(PNR_BUILD)/$(1)/7_grt.odb $(call content,flow/d
 	$$(call pnr_stage,$(1),flow/detail_route.tcl,$$<,$$@)
 	@grep '^route:' $(PNR_BUILD)/$(1)/8_route.log
 
-$(PNR_BUILD)/$(1)/9_eco.odb: $(PNR_BUILD)/$(1)/8_route.odb $(call content,flow/eco.tcl) $$(PNR_LATE_SETTINGS_$(1))
+$(PNR_BUILD)/$(1)/9_eco.odb: $(PNR_BUILD)/$(1)/8_route.odb $(call content,flow/eco.tcl flow/hold_recovery.tcl flow/scan_heads.tcl) $$(PNR_LATE_SETTINGS_$(1))
 	$$(call pnr_stage,$(1),flow/eco.tcl,$$<,$$@)
 	@sed -n '/^worst slack/p; /^tns/p' $(PNR_BUILD)/$(1)/9_eco.rpt
 

@@ -11,7 +11,33 @@ proc wiring_faults {} {
 }
 
 proc repair_extracted_timing {args} {
+  global hold_repair_misses_only
+  if {[info exists hold_repair_misses_only] && $hold_repair_misses_only} {
+    lappend args -hold_args -hold_missed_only
+  }
   repair_routed_timing {*}$args
+}
+
+# Hold repair also pads ends that meet the margin narrowly, unless a level
+# asks it to repair only the ends that miss
+proc repair_hold {margin} {
+  global hold_repair_misses_only
+  if {[info exists hold_repair_misses_only] && $hold_repair_misses_only} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+  } else {
+    repair_timing -hold -hold_margin $margin
+  }
+}
+
+# Edits of a routed design: the router records the nets that the edits touch,
+# then routes and extracts them again
+proc track_edits {} {
+  follow_edits
+}
+
+proc reroute_edits {rules bottom_layer top_layer} {
+  follow_edits -detailed -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
 
 proc read_extraction_rules {file} {

@@ -92,6 +92,12 @@ if {[info exists ::env(SYNTH_EXTRA)] && $::env(SYNTH_EXTRA) ne ""} {
 synthesize {*}$synth_options -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/synth.v
 
+# Equivalence needs the gates and their registers named
+if {[info exists synth_hints] && $synth_hints} {
+  file delete -force $out_dir/hints
+  write_hints $out_dir/hints
+}
+
 # Timing reports
 report_results > $out_dir/synth_results.txt
 report_estimate -path_count 4 > $out_dir/synth_estimate.txt
