@@ -212,12 +212,12 @@ if {[info exists scan_order_window]} {
 # Repair
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin
 admit_channel_buffers
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin
 admit_channel_buffers
 detailed_placement
 check_placement -verbose

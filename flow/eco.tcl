@@ -25,6 +25,13 @@ report_tns -min
 set pass_args {}
 if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
   set pass_args -skip_design
+} else {
+  if {[info exists scan_head_buffer]} {
+    source flow/scan_heads.tcl
+  }
+  if {[info exists hold_recovery_keep]} {
+    source flow/hold_recovery.tcl
+  }
 }
 repair_extracted_timing -rounds $eco_rounds {*}$pass_args \
   -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \

@@ -28,7 +28,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $grt_setup_margin
-repair_timing -hold -hold_margin $grt_hold_margin
+repair_hold $grt_hold_margin
 admit_channel_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

@@ -62,7 +62,34 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Clock gates
+# Synthesis ties the test enable of the gates that it infers low. Every gate
+# has to pass the clock while the chains shift, so each joins scan_en, and a
+# tie cell left without loads goes.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set old_net [$test_enable getNet]
+  if {$old_net eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set tie [[lindex [$old_net getITerms] 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+
 global_connect
+puts "scan: $opened clock gates from synthesis now opened by scan_en"
 puts "scan: $swapped flops replaced by scan flops, $inverted of them with an inverter for Q"
 puts "scan: [llength $kept] flops kept as they are: [join $kept {, }]"
 

@@ -5,3 +5,19 @@
 # period. The tree is evened out again once the memories hang on it, before
 # any hold repair.
 set clock_balance_skew 25
+
+# Repair
+# Hold repair mends the ends that miss its margin and pads no others, since
+# the padding of ends that met the margin at global routing was what sign-off
+# later read as surplus.
+set hold_repair_misses_only 1
+
+# Routed ECO
+# Hold cells on paths that the extracted wires show to meet hold by more than
+# the cell adds, with 8 ps kept, are taken out before the repair, in up to
+# four passes. Behind an input port 25 ps are kept, because sign-off's
+# reference register for the port budgets is not the router's, and its early
+# arrival read up to 13 ps later on the AXI read data.
+set hold_recovery_keep 8
+set hold_recovery_port_keep 25
+set hold_recovery_passes 4
