@@ -59,13 +59,16 @@ flat-timing-1200:
 	  --partition-netlist $(call GRADE_SIGNOFF_DIR,strip_unit)/layout/final.v --partition-spef '$(call GRADE_SIGNOFF_DIR,strip_unit)/parasitics/{process}.spef' \
 	  --out build/targets/flat_1200
 
+# The bench runs at the grade's period, not at the released one's
+GRADE_POWER_OUT ?= build/targets/power_1200
+
 idle-power-1200:
 	python3 scripts/idle_power.py --simulator "$(IDLE_SIMULATOR)" --timer "$(TARGETS_TIMER)" \
 	  --top-netlist $(call GRADE_SIGNOFF_DIR,conv_engine)/layout/final.v --partition-netlist $(call GRADE_SIGNOFF_DIR,strip_unit)/layout/final.v \
 	  --top-spef $(call GRADE_SIGNOFF_DIR,conv_engine)/parasitics/TT.spef --partition-spef $(call GRADE_SIGNOFF_DIR,strip_unit)/parasitics/TT.spef \
 	  --top-report $(call GRADE_SIGNOFF_DIR,conv_engine)/report.json --partition-report $(call GRADE_SIGNOFF_DIR,strip_unit)/report.json \
 	  --sdc constraints/conv_engine_1200.func.sdc --design $(GRADE_DESIGNS)/conv_engine.json --bench-include $(ECO_SRC)/tb \
-	  --out build/targets/power_1200
+	  --period-ns $(GRADE_PERIOD_NS) --out $(GRADE_POWER_OUT)
 
 # Static drop of both levels summed per rail
 drop-sum-1200:
@@ -144,3 +147,66 @@ grade-start: $(foreach level,strip_unit conv_engine flat,$(foreach corner,slow f
 	cat $(GRADE_START)/summary.txt
 
 .PHONY: grade-start
+
+# Where the grade's standard-cell power and area go: power by kind and unit in
+# the idle-power windows, cells and area by kind at each level, and the
+# register banks that hold their value under the workload. It reads the
+# snapshots and activity of make idle-power-1200. BREAKDOWN_FROM names another
+# build folder of the grade, such as a frozen copy of a release.
+BREAKDOWN_FROM ?= build
+BREAKDOWN_POWER = $(BREAKDOWN_FROM)/targets/power_1200
+BREAKDOWN ?= build/breakdown
+
+breakdown-1200:
+	@mkdir -p $(BREAKDOWN)
+	for window in workload idle; do \
+	  env TOP_NETLIST=$(BREAKDOWN_POWER)/inputs/top_netlist.v PARTITION_NETLIST=$(BREAKDOWN_POWER)/inputs/partition_netlist.v \
+	    TOP_SPEF=$(BREAKDOWN_POWER)/inputs/top_spef.spef PARTITION_SPEF=$(BREAKDOWN_POWER)/inputs/partition_spef.spef \
+	    SDC=constraints/conv_engine_1200.func.sdc SAIF=$(BREAKDOWN_POWER)/$$window.saif SCOPE=activity_trace/bench/dut THREADS=4 \
+	    $(TARGETS_TIMER) scripts/power_breakdown.tcl > $(BREAKDOWN)/power_$$window.log 2>&1; \
+	  grep -q '^breakdown: done' $(BREAKDOWN)/power_$$window.log || { tail -n 20 $(BREAKDOWN)/power_$$window.log; exit 1; }; \
+	done
+	python3 scripts/cell_breakdown.py $(BREAKDOWN_FROM)/strip_unit_1200/final.def \
+	  --report $(BREAKDOWN_FROM)/signoff_strip_unit_1200/report.json > $(BREAKDOWN)/cells_strip_unit.txt \
+	  || { cat $(BREAKDOWN)/cells_strip_unit.txt; exit 1; }
+	python3 scripts/cell_breakdown.py $(BREAKDOWN_FROM)/conv_engine_1200/final.def --lef $(BREAKDOWN_FROM)/strip_unit_1200/strip_unit.lef \
+	  --report $(BREAKDOWN_FROM)/signoff_conv_engine_1200/report.json > $(BREAKDOWN)/cells_conv_engine.txt \
+	  || { cat $(BREAKDOWN)/cells_conv_engine.txt; exit 1; }
+	python3 scripts/gating_candidates.py $(BREAKDOWN_POWER)/workload.saif \
+	  --top-netlist $(BREAKDOWN_POWER)/inputs/top_netlist.v --partition-netlist $(BREAKDOWN_POWER)/inputs/partition_netlist.v \
+	  > $(BREAKDOWN)/gating_workload.txt || { cat $(BREAKDOWN)/gating_workload.txt; exit 1; }
+
+.PHONY: breakdown-1200
+
+# Hold-repair cells of the grade by the register they protect and by cause,
+# at the fast corner on sign-off's parasitics, and the hold path from one
+# AXI read-data port as the tree and global-route stages timed it.
+# HOLD_CELLS_BUILD names another build of the grade.
+HOLD_CELLS_BUILD ?= build
+HOLD_CELLS ?= build/holdcells
+HOLD_CELLS_PORTS := m_axi_rdata[101]
+
+hold-cells-strip_unit_1200:
+	env TIMER_HOOK=tools/timer_model.tcl python3 scripts/hold_cells.py --timer "$(TARGETS_TIMER)" --level strip_unit \
+	  --netlist $(HOLD_CELLS_BUILD)/signoff_strip_unit_1200/layout/final.v --database $(HOLD_CELLS_BUILD)/strip_unit_1200/final.odb \
+	  --spef $(HOLD_CELLS_BUILD)/signoff_strip_unit_1200/parasitics/FF.spef --sdc constraints/strip_unit_1200.func.sdc \
+	  --out $(HOLD_CELLS)/strip_unit
+
+hold-cells-conv_engine_1200:
+	env TIMER_HOOK=tools/timer_model.tcl python3 scripts/hold_cells.py --timer "$(TARGETS_TIMER)" --level conv_engine \
+	  --netlist $(HOLD_CELLS_BUILD)/signoff_conv_engine_1200/layout/final.v --database $(HOLD_CELLS_BUILD)/conv_engine_1200/final.odb \
+	  --spef $(HOLD_CELLS_BUILD)/signoff_conv_engine_1200/parasitics/FF.spef --sdc constraints/conv_engine_1200.func.sdc \
+	  --lef $(HOLD_CELLS_BUILD)/strip_unit_1200/strip_unit.lef --partition-view $(HOLD_CELLS_BUILD)/strip_unit_1200/strip_unit_fast.lib \
+	  --through '$(HOLD_CELLS_PORTS)' --out $(HOLD_CELLS)/conv_engine
+
+# The stages' own view: both corners, their wire estimates and hooks
+hold-cells-stages-1200:
+	$(foreach stage,6_cts 7_grt,env $(call pnr_env,conv_engine_1200) THREADS=4 \
+	  BUILD_DIR=$(HOLD_CELLS_BUILD)/conv_engine_1200 BLOCK_DIR=$(HOLD_CELLS_BUILD)/strip_unit_1200 \
+	  python3 scripts/hold_cells.py --timer "$(TARGETS_TIMER)" --level conv_engine --stage $(lastword $(subst _, ,$(stage))) \
+	  --database $(HOLD_CELLS_BUILD)/conv_engine_1200/$(stage).odb --sdc constraints/conv_engine_1200.func.sdc \
+	  --through '$(HOLD_CELLS_PORTS)' --out $(HOLD_CELLS)/conv_engine_$(stage) &&) true
+
+hold-cells-1200: hold-cells-strip_unit_1200 hold-cells-conv_engine_1200 hold-cells-stages-1200
+
+.PHONY: hold-cells-strip_unit_1200 hold-cells-conv_engine_1200 hold-cells-stages-1200 hold-cells-1200

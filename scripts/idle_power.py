@@ -240,11 +240,15 @@ def main():
     parser.add_argument("--before-ns", type=float, default=10.0, help="tracing starts this long before a window")
     parser.add_argument("--min-annotated", type=float, default=95.0, help="smallest annotated share in percent")
     parser.add_argument("--limit", type=float, default=15.0, help="largest idle share in percent")
+    parser.add_argument("--period-ns", type=float, help="core clock period of the bench, where it is not the bench's own")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--out", default="build/targets/power")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each step")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+    if args.period_ns:
+        RUN_OPTIONS.append(f"+period_ns={args.period_ns}")
+        print(f"power: the bench runs the core clock at {args.period_ns} ns")
 
     try:
         inputs = snapshot(args, args.out)
