@@ -16,6 +16,15 @@ proc admit_channel_buffers {} {
     return
   }
   set group [lindex [$region getGroups] 0]
+  # Repair may turn a buffer of the group into logic, or size an inverter
+  # to a clock inverter, and the cell keeps its group: such cells leave it
+  set evicted 0
+  foreach inst [$group getInsts] {
+    if {![regexp {^(BUF|INV|HB|TIE)} [[$inst getMaster] getName]]} {
+      $group removeInst $inst
+      incr evicted
+    }
+  }
   set admitted 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
@@ -30,7 +39,7 @@ proc admit_channel_buffers {} {
       }
     }
   }
-  puts "place: $admitted buffers kept in the pin channels"
+  puts "place: $admitted buffers kept in the pin channels, $evicted other cells moved out"
 }
 
 # Repair and legalize, twice, so that the second repair sees the cells
