@@ -6,6 +6,21 @@ source flow/pin_channels.tcl
 tee -variable sdc_messages [list read_sdc $::env(SDC)]
 layout_constraints
 
+# A level may ask for more hold uncertainty at its macros' clock pins in this
+# stage alone, where the router's extraction reads their clock wires lighter
+# than sign-off's. Repair and the recovery of hold cells then keep that much
+# more hold there; the level's SDC is unchanged.
+if {[info exists eco_macro_hold_uncertainty]} {
+  set macro_clock_pins {}
+  foreach macro $macro_masters {
+    foreach inst [get_cells -hierarchical -filter "ref_name == $macro"] {
+      lappend macro_clock_pins {*}[get_pins -of_objects $inst -filter "is_clock"]
+    }
+  }
+  set_clock_uncertainty -hold $eco_macro_hold_uncertainty $macro_clock_pins
+  puts "eco: hold uncertainty $eco_macro_hold_uncertainty at [llength $macro_clock_pins] macro clock pins"
+}
+
 lassign [split $signal_layers -] bottom_layer top_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $platform/rcx_patterns.rules

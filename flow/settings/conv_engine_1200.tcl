@@ -21,3 +21,11 @@ set hold_repair_misses_only 1
 set hold_recovery_keep 8
 set hold_recovery_port_keep 25
 set hold_recovery_passes 4
+
+# Sign-off read the weight macros' clock pins 11 ps later than the routed
+# ECO's own extraction, against 4 ps at the registers that feed them, and 11
+# of their data pins then missed hold by up to 2.3 ps at FF where the ECO read
+# +7.7 ps. Over the 1,104 macro inputs the ECO's slack was 7.8 ps higher on
+# average and at most 12 ps where it was under 30 ps. The ECO therefore times
+# hold at those clock pins with 10 ps above the SDC's 8 ps.
+set eco_macro_hold_uncertainty 18
