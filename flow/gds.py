@@ -84,6 +84,10 @@ for cell in result.each_cell():
         print(f"gds: {cell.name} is placed nowhere")
         faults += 1
 
-result.write(os.path.join(build_dir, "final.gds"))
+# Without the time of writing in its header, a GDS built again from the same
+# layout is the same file, and a sign-off run that judged it still holds
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(os.path.join(build_dir, "final.gds"), save_options)
 print(f"gds: {len(list(result.each_cell()))} cells written, {faults} faults")
 sys.exit(1 if faults else 0)
