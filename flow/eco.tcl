@@ -11,14 +11,16 @@ layout_constraints
 # than sign-off's. Repair and the recovery of hold cells then keep that much
 # more hold there; the level's SDC is unchanged.
 if {[info exists eco_macro_hold_uncertainty]} {
-  set macro_clock_pins {}
+  set uncertain_macros {}
   foreach macro $macro_masters {
-    foreach inst [get_cells -hierarchical -filter "ref_name == $macro"] {
-      lappend macro_clock_pins {*}[get_pins -of_objects $inst -filter "is_clock"]
-    }
+    lappend uncertain_macros {*}[get_cells -hierarchical -filter "ref_name == $macro"]
   }
-  set_clock_uncertainty -hold $eco_macro_hold_uncertainty $macro_clock_pins
-  puts "eco: hold uncertainty $eco_macro_hold_uncertainty at [llength $macro_clock_pins] macro clock pins"
+  set uncertain_pins [get_pins -of_objects $uncertain_macros -filter "is_clock"]
+  if {[llength $uncertain_pins] != [llength $uncertain_macros]} {
+    error "eco: [llength $uncertain_pins] clock pins found on [llength $uncertain_macros] macros"
+  }
+  set_clock_uncertainty -hold $eco_macro_hold_uncertainty $uncertain_pins
+  puts "eco: hold uncertainty $eco_macro_hold_uncertainty at [llength $uncertain_pins] macro clock pins"
 }
 
 lassign [split $signal_layers -] bottom_layer top_layer

@@ -26,6 +26,7 @@ set hold_recovery_passes 4
 # ECO's own extraction, against 4 ps at the registers that feed them, and 11
 # of their data pins then missed hold by up to 2.3 ps at FF where the ECO read
 # +7.7 ps. Over the 1,104 macro inputs the ECO's slack was 7.8 ps higher on
-# average and at most 12 ps where it was under 30 ps. The ECO therefore times
-# hold at those clock pins with 10 ps above the SDC's 8 ps.
+# average and 14.6 ps at most. The ECO therefore times hold at those clock
+# pins with 18 ps of uncertainty, 10 ps above the SDC's 8 ps, which with its
+# 5 ps hold margin covers 15 ps of that gap.
 set eco_macro_hold_uncertainty 18
