@@ -166,3 +166,164 @@ Second review
      - whole sign-off of the top: with each partition drawing its own
        run's 95.3 mW at its supply pins the top drops 1.11% (VDD) and 1.00% (VSS) against 2.0% (clean-2); without
        that load the first grid had read 0.99%
+
+Review of the 1.2 GHz recovery
+------------------------------
+
+The recovery of the grade's power and area changes the clock plan: clock
+gates inferred below the partitions' root gates, hold repair that pads no
+ends that met their margin, hold cells taken out on the routed database,
+and, in the plan as reviewed, port registers clocked from higher in the
+tree. The plan and its scripts were reviewed once, by a reviewer who had no
+part in them and read the requirements, the specification, the starting
+record (runs/recovery-1200.rst) and the scripts, settings and constraints,
+with the partition's layout and sign-off reports of the time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The partition ended on an ECO pass under the shift SDC. The
+       functional pass could not add the hold delay that the chains' heads
+       needed on ``scan_in`` to ``SI`` without breaking their setup, so the
+       shift pass added it and functional setup at SS failed by 36 to 40 ps
+       in three builds.
+     - high
+     - The partition ends on its functional ECO again. On the routed
+       database the delay in front of each head is rebuilt from SLVT
+       buffers, whose delay grows 1.7 times from FF to SS against 2.5
+       times for the delay cells, and the head is LVT
+       (flow/scan_heads.tcl).
+     - sign-off ``slack`` of strip_unit_1200, setup/func/SS and
+       hold/func/FF (rec-1; rec-2 and rec-3 again)
+   * - G2
+     - The clock taps moved port registers up to 60 ps ahead of the mean
+       arrival at SS, past sign-off's limit of 5% of the period for
+       registers on port paths.
+     - high
+     - The taps were dropped.
+     - sign-off ``clocks`` of both levels (rec-1; rec-2 and rec-3 again)
+   * - G3
+     - The taps counted only the ``D`` pin in a register's setup room, so
+       chain heads fed by ``scan_in`` were tapped and failed setup by 13 ps.
+     - medium
+     - The taps were dropped (G2).
+     - sign-off ``slack`` (rec-1; rec-2 and rec-3 again)
+   * - G4
+     - Hold recovery treats a chain as behind a port only through buffers
+       and delay cells, so a cell behind an inverter pair from a port keeps
+       8 ps instead of 25 ps and could miss hold at sign-off by some 5 ps.
+     - medium
+     - Not changed in release 1.2. Sign-off reads hold met at every corner
+       on every port path of both levels.
+     - sign-off hold/func and hold/shift at SS, TT and FF (rec-1; rec-2 and rec-3 again)
+   * - G5
+     - Hold recovery subtracts a cell's delay at FF from the worst slack
+       over both corners, so a cell whose worst slack is at SS could be
+       removed and leave SS hold short.
+     - low
+     - Not changed in release 1.2; the repair after the removals mends any
+       end that misses, and sign-off times hold at SS and TT as well.
+     - sign-off hold/func/SS and TT (rec-1; rec-2 and rec-3 again)
+   * - G6
+     - The four-state reset check had not run on the netlists with the
+       inferred gates, where an unknown enable would give the registers
+       behind a gate an unknown clock.
+     - medium
+     - The check runs on the recovered grade's netlists at both levels.
+     - ``make reset-xcheck-strip_unit_1200`` and
+       ``reset-xcheck-conv_engine_1200`` (rec-1; rec-2 and rec-3 again)
+   * - G7
+     - ``scan_en`` is held by case analysis in both modes, so its arrival
+       at the gates' test enables (as at the flops' scan enables) is never
+       timed.
+     - low
+     - Not changed: scan shift runs at 10 ns, and the shift simulation on
+       the routed netlists passes every chain through the gates.
+     - ``make scan-shift-strip_unit_1200`` and ``scan-shift-through-1200``
+   * - G8
+     - The specification and integration notes said each partition has one
+       clock gate, and the partition's insertion grew.
+     - low
+     - Both documents describe the grade's inferred gates, and the
+       integration notes give the recovered grade's clock means.
+     - doc/spec.rst, doc/integration.rst (rec-1; rec-2 and rec-3 again)
+
+Also checked and found sound: every inferred gate's test enable is on
+``scan_en``, the memories stay on the root gate's tree, the registers with
+a synchronous reset behind a gate have the reset in the gate's enable, the
+gate enables are timed against the gates' own clock (+150 ps of setup at
+SS), the equivalence check on the placed netlist holds with the hints, and
+the port budgets are unchanged.
+
+Two late changes of release 1.2, made when the runs were repeated on a new
+machine (runs/recovery-1200.rst), were reviewed once more in the same way:
+the placement stage that moves logic out of the pin channels' group, and
+the extra hold uncertainty at the weight macros' clock pins in the grade
+top's routed ECO. The reviewer timed the top's paths with and without the
+setting and counted the channels' cells on the placed and routed layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G9
+     - Cells are moved out of the pin channels at placement only. Repair at
+       the clock tree and global route sizes channel inverters to
+       ``CKINVDC`` again: the routed grade top holds 4 and release 1.0's
+       top 7, and the floorplan check reads the placed layout alone.
+     - medium
+     - Not changed, because a later stage that moved them would change
+       release 1.0's layout. Listed among the README's weak points.
+     - a count of the channels' cells on both routed tops (rec-3, clean-8)
+   * - G10
+     - The 10 ps of extra uncertainty alone covers the router's gap to
+       sign-off at three quarters of the macro inputs. The rest rests on
+       the ECO's 5 ps hold margin, 15 ps in all against the largest gap
+       seen, 14.6 ps, and the gap comes from the weight gate's branch, so
+       it moves all eight macros together.
+     - medium
+     - The setting's note gives the 15 ps and the largest gap. The cause in
+       the router's extraction is open and listed in the README.
+     - sign-off hold/func/FF and hold/shift/FF of conv_engine_1200 (rec-3,
+       +6.7 ps)
+   * - G11
+     - The 18 ps replaces the SDC's 8 ps at those pins rather than adding
+       to it, and the ECO's own report then reads hold under it (6.50 ps
+       where the final report of the same layout reads 8.16 ps).
+     - low
+     - Not changed; the setting's note says that it stands 10 ps above the
+       SDC's uncertainty.
+     - the ECO's log line naming the pins and the value
+   * - G12
+     - The change reused a settings variable's name for the pins, and found
+       no fault if the pins and macros did not match.
+     - low
+     - The pins and macros have names of their own, and the ECO stops when
+       their counts differ (83702b2).
+     - seen failing with a tap cell named as a macro: ``eco: 8 clock pins
+       found on 5370 macros``
+   * - G13
+     - The grade partition's utilization miss stood in signoff/pending under
+       a key with a colon, where the requirements ask for a key without one
+       for the project's own scripts.
+     - low
+     - The row's key is ``floorplan-check-strip_unit_1200``.
+     - signoff/pending; ``signoff lock`` passes with the row
+
+Also checked and found sound: no cell on a clock net and no tie cell is in
+the group at placement, release 1.0's placement moves no cell, the extra
+uncertainty acts on hold checks captured at the macros and on no setup
+check or path launched by them, and nothing written by the ECO carries it
+into sign-off or the hand-off views.

@@ -332,7 +332,10 @@ were seen on the way, both the floorplan's, and both were fixed there:
   channel now join its group, and a second repair follows legalization.
   The channels then hold 76 buffers in the partition and 1,008 at the top
   (about 74 of the top channels' 1,306 um2 of rows), a small part of the
-  room kept for hold buffers.
+  room kept for hold buffers. A cell of the group that repair turns into
+  logic (a ``remap`` cell) or sizes to a clock inverter leaves the group
+  before legalization: in the grade's top, six such logic cells and two
+  clock inverters had stayed in the channels and failed the floorplan check.
 
 At the top the worst endpoints are scan outputs, which the functional
 constraints time against the AXI budget. On another netlist the worst was
@@ -373,6 +376,15 @@ every figure:
 * the chains, traced from each ``scan_in`` through SI and QN to its
   ``scan_out``, one clock domain each, none ending on a synchronizer's first
   stage, and every scan flop on a chain
+
+The chain trace follows buffers, inverters and delay cells, but not the
+clock inverters (``CKINVDC``) that setup repair may size onto a chain's
+wire. On release 1.0's top placement it therefore reads three chains as cut
+at such a cell in ``u_axi_master`` and 3,567 scan flops off chains (seen at
+commit ce2b1da), while the routed netlist's 21 chains shift end to end in
+the scan-shift check. The top's floorplan check is not among release 1.0's
+targets; it is among the grade's, whose top placement has no such cell on a
+chain.
 
 Later stages
 ------------

@@ -511,3 +511,57 @@ Power and drop grow with the clock: the memories' power is scaled by
 block's power is theirs. The supply feed points are those of release 1.0's
 grid, written again from the grade's routed supply pins
 (``signoff/*_1200.sources.toml``).
+
+Release 1.2: what changed against 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is the same grade recovered for power and area: the same
+function, clock, corners, outlines, pins, pin order and port budgets, so
+the chip integrates it as it would release 1.1, with the clock means
+below. The partition's figures here are from rec-2, a clean build of
+commit ce2b1da, and the top's from rec-3 (commit 7efa98a), both in
+runs/recovery-1200.rst.
+
+Clock gates. Synthesis turns the hold multiplexers of the partition's
+register banks into 959 of the kit's gates (ICGx1) behind the root gate
+``u_clock_gate``. Their test enables are on ``scan_en``, so they are open
+while the chains shift, and ``clk_en`` still stops the whole partition. The
+top keeps the gates of its RTL alone.
+
+Clocks. The partition's registers are reached later through the gates, so
+the chip sees the partition's own insertion and the top's mean arrival
+move:
+
+=========  ============================  ==============================
+Corner     ``clk``, partition alone      ``clk``, top (sign-off mean)
+=========  ============================  ==============================
+slow       235.1 ps (1.1: 208.4)         379.0 ps (1.1: 381.1)
+typical    171.3 ps (152.1)              284.5 ps
+fast       135.9 ps (120.5)              231.6 ps
+=========  ============================  ==============================
+
+The partition's means are the mean latencies of its 7,195 registers in
+sign-off's functional timing runs (rec-2's layout, and grade-5's for 1.1).
+The top's are sign-off's mean arrivals at its own registers (rec-3), 2.1 ps
+earlier at SS than in release 1.1, so the NoC's registers keep the clocking
+that they had against the block's ``clk`` pin for 1.1. The top's clock skew
+at sign-off is 73.3 ps (1.1: 71.2 ps).
+
+Timing views. The partition's views are written as before, each corner in
+a session of its own, from its functional SDC. The top's hand-off SDCs of
+both modes read back alone with no slack different.
+
+Timing. Partition setup +9.5 ps and hold +2.0 ps, top +28.7 ps and +6.7 ps,
+flat +14.2 ps and +6.8 ps, in both modes at SS and FF. The partition's
+thinnest hold is the scan input of a chain's head, whose delay is built
+from SLVT buffers on the routed database.
+
+Power and drop. The engine's standard cells draw 71.5 mW at full load (bench
+at 833 ps; 1.1: 99.3 mW) and 6.80% of that idle. With macros, sign-off's
+workload power is 101.3 mW a partition (108.1) and 491.6 mW for the block
+(519.0). The drop is 0.87% / 0.73% in the partition, 1.17% / 1.04% at the
+top and 2.04% / 1.78% summed (VDD / VSS), against 1.0%, 2.0% and 3%.
+
+Cells. 29,858 and 26,110 placed cells (39,362 and 28,752) on 5,235 and
+4,688 um2 (5,815 and 4,858), with 802 and 1,095 cells from hold repair
+(1,894 and 3,612).

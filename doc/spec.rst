@@ -377,6 +377,13 @@ enable ``clk_en`` comes from the top. The top gates its weight store,
 broadcast and DMA datapaths the same way. Each gate's test enable is
 ``scan_en``.
 
+In the 1.2 GHz grade, synthesis also turns the hold multiplexers of the
+partition's register banks into the kit's clock gates (ICGx1), behind the
+root gate, where four or more bits share an enable. Their test enables are
+joined to ``scan_en`` when the scan flops replace the plain ones, so every
+gate is open while the chains shift. The memories stay on the root gate's
+tree. The RTL is unchanged.
+
 Scan flops replace every flop but the reset synchronizers after the
 floorplan, and chains are stitched by location after the first global
 placement, one clock domain per chain. Each partition has four chains on

@@ -414,3 +414,41 @@ input:
 Not run on the grade: a mutant draw with other seeds, and the whole bench
 on the top's netlist with the partition's netlist inside (as for the late
 change).
+
+The recovery of the grade (runs/recovery-1200.rst) added four analysis
+scripts. Each reproduces a figure that another tool gives, and each was
+seen to fail on a bad input:
+
+* ``scripts/cell_breakdown.py`` counts a level's placed cells and area by
+  kind and checks the totals against sign-off's report. On a DEF cut short
+  it printed ``cell_breakdown: ... has no END DESIGN, so it is cut short``
+  and ``FAIL`` (exit 2); given the partition's DEF with the top's report it
+  printed ``FAIL: 39362 cells and 5814.97056 um2 against sign-off's 28752
+  and 4858.09974`` (exit 1).
+* ``scripts/power_breakdown.tcl`` sums each cell's power by kind and unit.
+  Its totals equal the idle-power script's to the digit. With a missing
+  activity file it stopped with ``missing input``, and with the activity
+  read under the bench's scope instead of the engine's it annotated 0 of
+  770,937 pins and printed ``FAIL``.
+* ``scripts/gating_candidates.py`` gives each register bank's toggle share.
+  With the wrong scope, and with an activity file cut short, it exited
+  with 2.
+* ``scripts/hold_cells.py`` follows each hold-repair cell to the register
+  that it protects and times the ends. It exited with 2 on a netlist
+  without a module (``holds no module``), on a hold chain whose output net
+  has no load (``hold chain through hold3431 ends in nothing``), on a
+  timer log with one slack garbled (``line 29 is not understood``), on a
+  netlist cut short and on a missing SPEF.
+
+The grade top's routed ECO stops when the clock pins that it gives extra
+hold uncertainty do not match the macros one for one. With a tap cell
+named as a macro in a scratch session it stopped with ``eco: 8 clock pins
+found on 5370 macros``, and with the real setting it printed ``eco: hold
+uncertainty 18 at 8 macro clock pins``.
+
+Equivalence of the grade's partition, whose netlist now holds 959 clock
+gates from synthesis, runs with the synthesis hints: ``make
+equiv-strip_unit_1200`` (synthesized netlist) and ``make
+equiv-place-strip_unit_1200`` (placed, with the chains stitched and the
+gates' test enables on ``scan_en``) both ended EQUIVALENT with exit 0, on
+rec-3's build.

@@ -7,6 +7,9 @@ uncertainty and 5% derates; before the clock tree, clocks are ideal. Area is
 standard-cell area. A record of each run is in the file named in the last
 column.
 
+The status of releases 1.0 and 1.1 as the README gave it, with their tables
+of targets, open items and weak points, is kept in history.rst.
+
 .. list-table::
    :header-rows: 1
 
@@ -483,3 +486,124 @@ column.
      - 0
      - 5,733 and 4,774 (changed); 5,722 and 4,774 (frozen)
      - grade-1200.rst
+   * - cg-1, rec-a
+     - working tree after 76eb31c (lost, see recovery-1200.rst)
+     - strip_unit_1200, conv_engine_1200
+     - GDS (flow's reports); clock gates inferred at both levels
+     - partition +10.3, top -66.6
+     - top -1,340.6
+     - partition -13.4 (chain heads)
+     - 0
+     - 0
+     - n/a
+     - recovery-1200.rst
+   * - rec-b, rec-c, rec-d
+     - working tree after b24c0d4 (lost, see recovery-1200.rst)
+     - both
+     - GDS (flow's reports); hold repair of missing ends, then recovery of surplus hold cells
+     - top +13.7 to +35.4
+     - 0
+     - partition -8.3 in the functional pass, top +5.8
+     - 0
+     - 0
+     - n/a
+     - recovery-1200.rst
+   * - chk-1
+     - working tree after b24c0d4 (lost, see recovery-1200.rst)
+     - both
+     - sign-off ``--only timing``, top; whole sign-off run of the partition started on the same layout
+     - partition -35.7 (chain heads)
+     - n/a
+     - top -5.0 (AXI read data)
+     - n/a
+     - n/a
+     - n/a
+     - recovery-1200.rst
+   * - rec-e, chk-2
+     - 22153b3 (lost, see recovery-1200.rst)
+     - both
+     - GDS and sign-off ``--only timing``; chain heads rebuilt from SLVT buffers
+     - +9.5 and +31.1
+     - 0
+     - +2.0 and +5.4
+     - 0
+     - 0
+     - n/a
+     - recovery-1200.rst
+   * - rec-1
+     - e578cd7 (lost, see recovery-1200.rst)
+     - strip_unit_1200, conv_engine_1200, flat
+     - ``make -k signoff-1200 GRADE_SIGNOFF_FLAGS=--record`` from a clean checkout: SIGNOFF PASS for both, every target script but the floorplan check (two misses), hand-off views
+     - +9.5 and +31.1, flat +26.1
+     - 0
+     - +2.0 and +5.4, flat +5.4 (FF)
+     - 0
+     - 0
+     - 5,235 and 4,639
+     - recovery-1200.rst
+   * - rel-1.2a
+     - 3364f3e (lost, see recovery-1200.rst)
+     - strip_unit_1200
+     - release run on rec-1's build while two other runs loaded the machine: one gate-level run gave no verdict in 20 minutes, SIGNOFF FAIL
+     - +9.5
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 5,235
+     - recovery-1200.rst
+   * - rel-1.2
+     - 3364f3e (lost, see recovery-1200.rst)
+     - strip_unit_1200, conv_engine_1200
+     - ``signoff run --release`` of both grade configurations on rec-1's build, lock and record compared
+     - +9.5 and +31.1
+     - 0
+     - +2.0 and +5.4
+     - 0
+     - 0
+     - 5,235 and 4,639
+     - recovery-1200.rst
+   * - clean-7
+     - e578cd7 (lost, see recovery-1200.rst)
+     - both, changed and frozen (release 1.0's design)
+     - ``make signoff ECO_SIGNOFF_FLAGS=--release`` from a clean checkout after the recovery's script changes: clean-3's verdicts and figures, exit 0
+     - partition +37.1, top +80.5, flat +37.1
+     - 0
+     - partition +12.1, top +8.7, flat +10.8 (FF)
+     - 0
+     - 0
+     - 5,733 and 4,774 (changed); 5,722 and 4,774 (frozen)
+     - recovery-1200.rst
+   * - rec-2
+     - ce2b1da
+     - strip_unit_1200, conv_engine_1200
+     - ``make -k signoff-1200 GRADE_SIGNOFF_FLAGS=--record`` from a clean checkout on the new machine: partition SIGNOFF PASS with rec-1's figures, top SIGNOFF FAIL on hold at FF into the weight macros (stopped there)
+     - +9.5; top met
+     - 0
+     - +2.0 and -2.3
+     - 0
+     - 0
+     - 5,235 and n/a
+     - recovery-1200.rst
+   * - chk-3
+     - 7efa98a
+     - conv_engine_1200
+     - sign-off ``--only slack,clocks`` after the ECO's extra hold uncertainty at the weight macros: both pass
+     - +28.7
+     - 0
+     - +6.7
+     - n/a
+     - n/a
+     - n/a
+     - recovery-1200.rst
+   * - rec-3
+     - 7efa98a
+     - conv_engine_1200, flat
+     - top sign-off with ``--record``, targets and views: 28 checks pass, levels fails (the partition's GDS written again with a new header time); every target but the partition's utilization passes
+     - +28.7, flat +14.2
+     - 0
+     - +6.7, flat +6.8 (FF)
+     - 0
+     - 0
+     - 4,688
+     - recovery-1200.rst

@@ -28,19 +28,19 @@ conv_engine_1200,bench_idle_start_ns,83.8
 conv_engine_1200,bench_one_layer_tile_cycles,256
 conv_engine_1200,bench_tile_cycles,256
 conv_engine_1200,bench_two_layer_tile_cycles,256
-conv_engine_1200,cell_area_um2,4858.1
+conv_engine_1200,cell_area_um2,4687.81
 conv_engine_1200,core_area_um2,109803
 conv_engine_1200,die_area_um2,112765
 conv_engine_1200,excepted_endpoints,1108
 conv_engine_1200,exceptions,25
-conv_engine_1200,hold_slack_ns,0.010492
+conv_engine_1200,hold_slack_ns,0.006727
 conv_engine_1200,max_delays_ns,0.833
 conv_engine_1200,period_ns,0.833
-conv_engine_1200,power_mw,518.992
-conv_engine_1200,setup_slack_ns,0.008797
+conv_engine_1200,power_mw,86.3674
+conv_engine_1200,setup_slack_ns,0.028667
 conv_engine_1200,synth_cells,19083
 conv_engine_1200,timed_endpoints,37288
-conv_engine_1200,wire_length_um,601066
+conv_engine_1200,wire_length_um,590937
 conv_engine_eco,bench_busy_end_ns,417204
 conv_engine_eco,bench_busy_start_ns,93.8
 conv_engine_eco,bench_cycles,442323
@@ -90,18 +90,18 @@ strip_unit_1200,bench_idle_start_ns,83.8
 strip_unit_1200,bench_one_layer_tile_cycles,256
 strip_unit_1200,bench_tile_cycles,256
 strip_unit_1200,bench_two_layer_tile_cycles,256
-strip_unit_1200,cell_area_um2,5814.97
+strip_unit_1200,cell_area_um2,5235.05
 strip_unit_1200,core_area_um2,18054
 strip_unit_1200,die_area_um2,19240
 strip_unit_1200,excepted_endpoints,0
 strip_unit_1200,exceptions,2
-strip_unit_1200,hold_slack_ns,0.005586
+strip_unit_1200,hold_slack_ns,0.001999
 strip_unit_1200,period_ns,0.833
-strip_unit_1200,power_mw,108.142
-strip_unit_1200,setup_slack_ns,0.011293
-strip_unit_1200,synth_cells,34802
-strip_unit_1200,timed_endpoints,30622
-strip_unit_1200,wire_length_um,319632
+strip_unit_1200,power_mw,101.302
+strip_unit_1200,setup_slack_ns,0.009515
+strip_unit_1200,synth_cells,26795
+strip_unit_1200,timed_endpoints,32540
+strip_unit_1200,wire_length_um,245884
 strip_unit_eco,bench_busy_end_ns,417204
 strip_unit_eco,bench_busy_start_ns,93.8
 strip_unit_eco,bench_cycles,442323
