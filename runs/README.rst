@@ -607,3 +607,14 @@ of targets, open items and weak points, is kept in history.rst.
      - 0
      - 4,688
      - recovery-1200.rst
+   * - rec-4
+     - c8faca9
+     - conv_engine_1200
+     - sign-off with ``--record`` on the rebuilt layouts after the partition's release run: SIGNOFF PASS, rec-3's figures with the partitions' power counted
+     - +28.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 4,688
+     - recovery-1200.rst

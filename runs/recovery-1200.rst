@@ -737,3 +737,20 @@ every other target. The idle-power script without ``--period-ns`` on the
 same netlists (the bench at 943 ps, as release 1.1's figure) gave::
 
     engine           64.349     4.857    7.55
+
+rec-4: the top's record on the rebuilt layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In rec-2's clone brought to c8faca9, make built both levels again for the
+new GDS writer and ECO script. Their DEF, netlists and parasitics came out
+byte for byte as in rec-2 and rec-3, and the pictures in doc/images were
+drawn from them. The partition's release run (rel-1.2b below) judged the
+new GDS, and ``make signoff-conv_engine_1200 GRADE_SIGNOFF_FLAGS=--record``
+then gave::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS conv_engine_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are rec-3's but for the workload power, 491.58 mW where rec-3
+wrote 86.37 mW: sign-off adds the partitions' power from their own run only
+where ``levels`` passes. runs/signoff.csv holds this record.

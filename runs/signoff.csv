@@ -36,7 +36,7 @@ conv_engine_1200,exceptions,25
 conv_engine_1200,hold_slack_ns,0.006727
 conv_engine_1200,max_delays_ns,0.833
 conv_engine_1200,period_ns,0.833
-conv_engine_1200,power_mw,86.3674
+conv_engine_1200,power_mw,491.577
 conv_engine_1200,setup_slack_ns,0.028667
 conv_engine_1200,synth_cells,19083
 conv_engine_1200,timed_endpoints,37288
