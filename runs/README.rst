@@ -618,3 +618,14 @@ of targets, open items and weak points, is kept in history.rst.
      - 0
      - 4,688
      - recovery-1200.rst
+   * - rel-1.2b
+     - 917c860 (release 1.2; the partition's run at c8faca9, the same files)
+     - strip_unit_1200, conv_engine_1200
+     - ``signoff run --release`` of both grade configurations, lock and record compared: SIGNOFF PASS for both
+     - +9.5 and +28.7
+     - 0
+     - +2.0 and +6.7
+     - 0
+     - 0
+     - 5,235 and 4,688
+     - recovery-1200.rst

@@ -754,3 +754,28 @@ then gave::
 Its figures are rec-3's but for the workload power, 491.58 mW where rec-3
 wrote 86.37 mW: sign-off adds the partitions' power from their own run only
 where ``levels`` passes. runs/signoff.csv holds this record.
+
+rel-1.2b: release runs of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is commit 917c860. Both grade configurations ran as release
+runs in rec-2's clone, with the lock and the record compared. The
+partition's ran at c8faca9 (``make signoff-strip_unit_1200
+GRADE_SIGNOFF_FLAGS=--release``), ahead of rec-4, and the top's at 917c860
+(``make signoff-conv_engine_1200 GRADE_SIGNOFF_FLAGS=--release``), on the
+same layouts::
+
+    PASS  gatesim      18 of 18 items passed, 1193 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS strip_unit_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS conv_engine_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The two commits differ in the run records, runs/signoff.csv's top rows and
+the pictures alone. The partition's release run lists the 40 files that it
+read with their SHA-256 sums, and every one of them is unchanged at
+917c860. CI (``.ci/run`` in a clean clone of 917c860 with an empty HOME)
+passed in 21 minutes beside the top's release run.

@@ -55,8 +55,9 @@ surplus hold cells taken out on the routed database
 
 The partition's figures are those of rec-2 (a clean checkout of ce2b1da),
 the top's and the targets' those of rec-3 (7efa98a, on rec-2's partition).
-Release 1.2's runs (rel-1.2b) are made on the commit that holds this
-record, and the status below names it once they pass.
+Release 1.2's runs (rel-1.2b, commit 917c860) passed with the lock and the
+record compared, and rec-4 gives the top's workload power with the
+partitions counted (491.6 mW).
 
 ## Status
 
@@ -64,7 +65,7 @@ record, and the status below names it once they pass.
 |---|---|---|---|---|
 | 1.0 | 55aceed | changed design at 1.06 GHz, which ships | SIGNOFF PASS for `strip_unit_eco` and `conv_engine_eco` as release runs with the lock compared, flat timing and target scripts pass, and the frozen `strip_unit` and `conv_engine` pass too | clean-4, clean-6, clean-8 pending |
 | 1.1 | 6130aad | 1.2 GHz grade | SIGNOFF PASS for `strip_unit_1200` and `conv_engine_1200` as release runs, with grade-5's figures | rel-1.1 |
-| 1.2 | release runs pending | 1.2 GHz grade, recovered for power and area | rec-2: SIGNOFF PASS for `strip_unit_1200`; rec-3: `conv_engine_1200` passed 28 checks and failed `levels` alone, on a GDS header time | rec-2, rec-3, rel-1.2b |
+| 1.2 | 917c860 | 1.2 GHz grade, recovered for power and area | SIGNOFF PASS for `strip_unit_1200` and `conv_engine_1200` as release runs with the lock and record compared, flat timing and every target script but the partition's floorplan utilization pass | rec-2, rec-3, rec-4, rel-1.2b |
 
 Open in release 1.2, and listed in `signoff/pending` under a key of the
 project's own: the floorplan check misses the grade partition's utilization
