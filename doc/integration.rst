@@ -518,9 +518,12 @@ Release 1.2: what changed against 1.1
 Release 1.2 is the same grade recovered for power and area: the same
 function, clock, corners, outlines, pins, pin order and port budgets, so
 the chip integrates it as it would release 1.1, with the clock means
-below. The partition's figures here are from rec-2, a clean build of
-commit ce2b1da, and the top's from rec-3 (commit 7efa98a), both in
-runs/recovery-1200.rst.
+below. Release 1.2 is commit 917c860, whose release runs of both grade
+configurations (rel-1.2b) gave SIGNOFF PASS with the lock and record
+compared, and the chip takes the grade's views from a build of that
+commit. The partition's figures here are from rec-2, a clean build of
+commit ce2b1da, and the top's from rec-3 and rec-4 (commits 7efa98a and
+c8faca9, the same layout), all in runs/recovery-1200.rst.
 
 Clock gates. Synthesis turns the hold multiplexers of the partition's
 register banks into 959 of the kit's gates (ICGx1) behind the root gate
