@@ -72,7 +72,7 @@ project's own: the floorplan check misses the grade partition's utilization
 (48.4% against the starting 54%), because the gates took some 8,000
 multiplexers out of an outline that must not move, and only padding would
 meet it. Release 1.2 was first made on a machine that was shut down before
-its commits landed; its runs were made again here (rec-2, rec-3, rel-1.2b).
+its commits landed; its runs were made again here (rec-2, rec-3, rec-4, rel-1.2b).
 The changed top has no frozen
 check of outline, pins, pin order and placement, because sign-off refuses a
 frozen start equal to the final layout. The release runs of clean-3 had no lock
