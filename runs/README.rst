@@ -629,3 +629,14 @@ of targets, open items and weak points, is kept in history.rst.
      - 0
      - 5,235 and 4,688
      - recovery-1200.rst
+   * - clean-8
+     - 917c860
+     - both, changed and frozen (release 1.0's design)
+     - ``make signoff ECO_SIGNOFF_FLAGS=--release`` from a clean checkout after the last change to shared scripts: clean-3's verdicts and figures, exit 0
+     - partition +37.1, top +80.5, flat +37.1
+     - 0
+     - partition +12.1, top +8.7, flat +10.8 (FF)
+     - 0
+     - 0
+     - 5,733 and 4,774 (changed); 5,722 and 4,774 (frozen)
+     - recovery-1200.rst

@@ -54,7 +54,9 @@ figures, with the lock compared in all four sign-off runs. It is recorded
 in the commit after 55aceed. After the 1.2 GHz grade's script changes the
 command ran once more, as clean-6, from a clean checkout of 492e555
 (runs/grade-1200.rst). It ended with exit 0, the same four SIGNOFF PASS
-verdicts and clean-3's figures. ``signoff/pending`` was empty.
+verdicts and clean-3's figures. ``signoff/pending`` was empty. After the
+1.2 GHz grade's recovery it ran again, as clean-8, from a clean checkout of
+917c860 (runs/recovery-1200.rst), with the same verdicts and figures.
 
 The figures below come from clean-3 unless the row names another run.
 

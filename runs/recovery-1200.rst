@@ -779,3 +779,26 @@ the pictures alone. The partition's release run lists the 40 files that it
 read with their SHA-256 sums, and every one of them is unchanged at
 917c860. CI (``.ci/run`` in a clean clone of 917c860 with an empty HOME)
 passed in 21 minutes beside the top's release run.
+
+clean-8: release 1.0 after the last change to shared scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff ECO_SIGNOFF_FLAGS=--release PNR_THREADS=6`` in a clean clone
+of 917c860 beside the lock, on an empty build (its layouts were built first
+by ``make eco final-strip_unit final-conv_engine`` in the same clone at
+c8faca9, whose scripts are the same). It ran after the release runs above,
+alone, and ended with exit 0 in 89 minutes. Every verdict and figure is
+clean-3's::
+
+    SIGNOFF PASS strip_unit_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS conv_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS strip_unit: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS conv_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS: worst setup slack 37.1 ps, worst hold slack 10.8 ps
+    PASS: idle standard-cell power is 4.79% of full load, limit 15%
+
+Setup +37.1 and +80.5 ps, hold +12.1 and +8.7 ps, 38,623 and 26,812 placed
+cells (38,515 in the frozen partition), SLVT 2.87% and 4.33%, every target
+script passing and the eight hand-off SDCs read back with no slack
+different. The placement stage moved no cell out of the pin channels at
+either level, and the ECO found no setting for extra uncertainty.

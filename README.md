@@ -63,7 +63,7 @@ partitions counted (491.6 mW).
 
 | Release | Commit | Design | Sign-off verdicts that stand | Run |
 |---|---|---|---|---|
-| 1.0 | 55aceed | changed design at 1.06 GHz, which ships | SIGNOFF PASS for `strip_unit_eco` and `conv_engine_eco` as release runs with the lock compared, flat timing and target scripts pass, and the frozen `strip_unit` and `conv_engine` pass too | clean-4, clean-6, clean-8 pending |
+| 1.0 | 55aceed | changed design at 1.06 GHz, which ships | SIGNOFF PASS for `strip_unit_eco` and `conv_engine_eco` as release runs with the lock compared, flat timing and target scripts pass, and the frozen `strip_unit` and `conv_engine` pass too | clean-4, clean-6, clean-8 (917c860) |
 | 1.1 | 6130aad | 1.2 GHz grade | SIGNOFF PASS for `strip_unit_1200` and `conv_engine_1200` as release runs, with grade-5's figures | rel-1.1 |
 | 1.2 | 917c860 | 1.2 GHz grade, recovered for power and area | SIGNOFF PASS for `strip_unit_1200` and `conv_engine_1200` as release runs with the lock and record compared, flat timing and every target script but the partition's floorplan utilization pass | rec-2, rec-3, rec-4, rel-1.2b |
 
