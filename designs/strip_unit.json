@@ -56,7 +56,9 @@
       "+test=cases +cases=quant +rlat=60 +bp=10 +gap=10 +seed=12",
       "+test=banks",
       "+test=resets +seed=13",
-      "+test=errors +rlat=30 +bp=20 +gap=20 +seed=14"
+      "+test=errors +rlat=30 +bp=20 +gap=20 +seed=14",
+      "+test=full_rate",
+      "+test=short_resets"
     ]
   },
   "spec": "doc/spec.rst",

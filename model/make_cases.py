@@ -210,15 +210,31 @@ def errors(builder):
     check_bias_signs(builder)
 
 
+def full_rate(builder):
+    for width, height, layers in ((54, 8, 2), (64, 16, 1), (34, 12, 1), (44, 10, 1), (60, 8, 1), (50, 8, 2)):
+        builder.random_group(width, height, layers)
+    check_bias_signs(builder)
+
+
+def pulses(builder):
+    builder.random_group(142, 2, 1)
+    builder.random_group(16, 2, 1)
+    check_bias_signs(builder)
+
+
+# Each case has a seed of its own, so that a new case changes no other
+# case's data. Seed 9 belongs to the rounding case of the late change.
 CASES = [
-    ("workload", workload, True, "two queued three-layer groups, the second reading the first's output"),
-    ("o1_h10", o1_h10, True, "one three-layer group ten rows high"),
-    ("layers12", layers12, False, "a one-layer group, then a two-layer group on another input"),
-    ("edges", edges, False, "frames ending inside a strip, every bias positive"),
-    ("quant", quant, False, "directed extremes, exact halves and shift 0, then three layers two rows high"),
-    ("banks", banks, False, "three back-to-back groups with distinct weights"),
-    ("resets", resets, False, "one group, for a core reset in mid-traffic and a rerun"),
-    ("errors", errors, False, "one one-layer group, for error responses"),
+    ("workload", 1, workload, True, "two queued three-layer groups, the second reading the first's output"),
+    ("o1_h10", 2, o1_h10, True, "one three-layer group ten rows high"),
+    ("layers12", 3, layers12, False, "a one-layer group, then a two-layer group on another input"),
+    ("edges", 4, edges, False, "frames ending inside a strip, every bias positive"),
+    ("quant", 5, quant, False, "directed extremes, exact halves and shift 0, then three layers two rows high"),
+    ("banks", 6, banks, False, "three back-to-back groups with distinct weights"),
+    ("resets", 7, resets, False, "one group, for a core reset in mid-traffic and a rerun"),
+    ("errors", 8, errors, False, "one one-layer group, for error responses"),
+    ("full_rate", 10, full_rate, False, "one-strip frames of one and two layers, for the full input rate"),
+    ("pulses", 11, pulses, False, "a group to abort by short core resets, then a small group"),
 ]
 
 
@@ -259,7 +275,7 @@ def readme(builders):
         "Case        Contents",
         "==========  ====================================================================",
     ]
-    lines += [f"{name:<10}  {description}" for name, _, _, description in CASES]
+    lines += [f"{name:<10}  {description}" for name, _, _, _, description in CASES]
     lines += [
         "==========  ====================================================================",
         "",
@@ -292,7 +308,7 @@ def main():
         parser.error(f"unknown case {', '.join(sorted(unknown))}")
 
     builders = []
-    for seed, (name, build, aligned, _) in enumerate(CASES, 1):
+    for name, seed, build, aligned, _ in CASES:
         if arguments.cases and name not in arguments.cases:
             continue
         builder = CaseBuilder(name, seed, aligned)

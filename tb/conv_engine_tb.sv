@@ -148,9 +148,34 @@ module conv_engine_tb;
     .rready  (m_axi_rready)
   );
 
+  // The protocol checker samples rst_n on clk edges only, so a core reset
+  // that rises again before the next edge would leave it holding the bursts
+  // that the reset abandoned. Its copy of rst_n stays low until that edge
+  // has passed. A reset that spans an edge reaches it unchanged.
+  logic checker_rst_n = 1'b0;
+  bit edge_in_reset = 1'b0;
+
+  always @(negedge rst_n) begin
+    edge_in_reset = 1'b0;
+    checker_rst_n = 1'b0;
+  end
+
+  always @(posedge clk)
+    if (!rst_n)
+      edge_in_reset = 1'b1;
+
+  always @(posedge rst_n) begin
+    if (!edge_in_reset) begin
+      @(posedge clk);
+      #0.001;
+    end
+    if (rst_n)
+      checker_rst_n = 1'b1;
+  end
+
   axi_protocol_checker u_checker (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (checker_rst_n),
     .awid    (m_axi_awid),
     .awaddr  (m_axi_awaddr),
     .awlen   (m_axi_awlen),
@@ -257,6 +282,38 @@ module conv_engine_tb;
 
   always @(posedge irq)
     irq_rises++;
+
+  // read rate, for runs that need the memory at its full rate
+  int reads_open = 0;
+  int read_run = 0;
+  int longest_read_run = 0;
+  longint read_beats_taken = 0;
+  longint owed_idle_cycles = 0;
+  longint ready_waits = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reads_open = 0;
+      read_run = 0;
+    end else begin
+      if (reads_open > 0 && !m_axi_rvalid)
+        owed_idle_cycles++;
+      if ((m_axi_arvalid && !m_axi_arready) || (m_axi_awvalid && !m_axi_awready) || (m_axi_wvalid && !m_axi_wready))
+        ready_waits++;
+      if (m_axi_rvalid && m_axi_rready) begin
+        read_beats_taken++;
+        read_run++;
+        if (read_run > longest_read_run)
+          longest_read_run = read_run;
+        if (m_axi_rlast)
+          reads_open--;
+      end else begin
+        read_run = 0;
+      end
+      if (m_axi_arvalid && m_axi_arready)
+        reads_open++;
+    end
+  end
 
   // watchdog
   initial begin
@@ -1345,6 +1402,141 @@ module conv_engine_tb;
     compare_memory("after every reset");
   endtask
 
+  // One-strip frames, each group run alone, with the memory at its full
+  // rate: R beats from the cycle after each AR, one every cycle, and every
+  // ready high. Partition 0 then receives every input row at one beat a
+  // cycle.
+  task automatic run_full_rate();
+    load_case("full_rate");
+    u_memory.read_latency = 0;
+    u_memory.stall_percent = 0;
+    u_memory.gap_percent = 0;
+    $display("full rate: read latency 0, no stalls or gaps, whatever the plusargs say");
+    u_apb.write_register(REG_IRQ_ENABLE, IRQ_DONE);
+    owed_idle_cycles = 0;
+    ready_waits = 0;
+    longest_read_run = 0;
+    read_beats_taken = 0;
+
+    for (int g = 0; g < group_count; g++) begin
+      if (rounds_of(g) != 1 || groups[g].width > 64)
+        abort_run($sformatf("case full_rate group %0d is wider than one strip", g));
+      run_groups(g, g, 1'b1);
+      compare_group(g, "alone at the full read rate");
+    end
+    compare_memory("after every group");
+
+    // the memory must really have run at its full rate
+    $display("full rate: %0d R beats, longest unbroken run %0d, R idle in %0d cycles with a beat owed, %0d cycles waiting for a ready",
+             read_beats_taken, longest_read_run, owed_idle_cycles, ready_waits);
+    if (owed_idle_cycles != 0 || ready_waits != 0)
+      failure("the memory did not answer at its full rate");
+    if (longest_read_run < 2 * 64)
+      failure($sformatf("no two input rows arrived back to back (longest run %0d beats)", longest_read_run));
+  endtask
+
+  // Words that differ outside two groups' output frames
+  function automatic int mismatches_outside(int first_group, int second_group, string label);
+    int mismatches;
+    int g;
+    int y;
+    int x;
+    mismatches = 0;
+    for (int word = 0; word < MEMORY_WORDS; word++) begin
+      if (u_memory.mem[word] !== expected[word]) begin
+        g = locate(word, y, x);
+        if (g == first_group || g == second_group)
+          continue;
+        mismatches++;
+        if (mismatches <= REPORT_LIMIT)
+          report_mismatch(label, word);
+      end
+    end
+    if (mismatches > 0)
+      failure($sformatf("case %s, %s: %0d words differ outside the group frames", case_name, label, mismatches));
+    return mismatches;
+  endfunction
+
+  // Core resets shorter than a clock period, with no rising edge of clk
+  // while rst_n is low, stepped through the cycles in which the partitions
+  // hand a tile's output beats to the top. The steps are counted from an AW
+  // handshake of the aborted group, so that the test also holds on a
+  // netlist. After each pulse a new group must write its whole frame and
+  // nothing else. The aborted group's frame is left undefined by the reset
+  // and is not compared.
+  task automatic run_short_resets();
+    localparam int ANCHOR_HANDSHAKES = 30;
+    localparam int FIRST_OFFSET = 213;
+    localparam int LAST_OFFSET = 233;
+    localparam real STARTS [4] = '{0.05, 0.30, 0.55, 0.15};
+    localparam real WIDTHS_PS [4] = '{20.0, 240.0, 380.0, 480.0};
+    int aborted;
+    int checked;
+    int handshakes;
+    int failed_trials;
+    int trials;
+    real start_ns;
+    real width_ns;
+    longint edges_before;
+    longint deadline;
+    string label;
+
+    load_case("pulses");
+    if (group_count != 2)
+      abort_run("case pulses needs two groups");
+    aborted = 0;
+    checked = 1;
+    u_apb.write_register(REG_IRQ_ENABLE, IRQ_DONE);
+    failed_trials = 0;
+    trials = 0;
+
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      start_ns = STARTS[trials % 4] * clk_period;
+      width_ns = WIDTHS_PS[trials % 4] / 1000.0;
+      if (start_ns + width_ns > 0.95 * clk_period)
+        width_ns = 0.95 * clk_period - start_ns;
+      label = $sformatf("after a %.0f ps core reset %0d cycles past AW %0d", 1000.0 * width_ns, offset, ANCHOR_HANDSHAKES);
+      trials++;
+
+      poison_group(checked);
+      program_group(aborted);
+      start_group();
+      handshakes = 0;
+      deadline = cycle + group_budget(aborted);
+      while (handshakes < ANCHOR_HANDSHAKES && cycle < deadline) begin
+        @(posedge clk);
+        if (m_axi_awvalid && m_axi_awready)
+          handshakes++;
+      end
+      if (handshakes < ANCHOR_HANDSHAKES)
+        abort_run($sformatf("only %0d AW handshakes in the group to abort", handshakes));
+      wait_cycles(offset);
+
+      #(start_ns);
+      edges_before = cycle;
+      rst_n = 1'b0;
+      #(width_ns);
+      rst_n = 1'b1;
+      if (cycle != edges_before)
+        abort_run($sformatf("a rising clk edge fell inside the reset pulse %s", label));
+
+      wait_pclk(4);
+      wait_status_clear(STATUS_RESET, 2000, 0, {"RESET ", label});
+      u_apb.check_register(REG_STATUS, 32'h0);
+      u_apb.check_register(REG_IRQ_STATUS, 32'h0);
+      program_group(checked);
+      start_group();
+      wait_groups_done(group_budget(checked), 1'b1);
+      if (group_mismatches(checked, 1'b1, label) + mismatches_outside(aborted, checked, label) != 0)
+        failed_trials++;
+    end
+
+    $display("short core resets: %0d trials, %0d failed", trials, failed_trials);
+    if (failed_trials == 0)
+      $display("case %s: group %0d output and every word outside group %0d's frame match after each pulse",
+               case_name, checked, aborted);
+  endtask
+
   //--------------------------------------------------------------------------
 
   initial begin
@@ -1386,6 +1578,10 @@ module conv_engine_tb;
       run_errors();
     end else if (test_name == "resets") begin
       run_resets();
+    end else if (test_name == "full_rate") begin
+      run_full_rate();
+    end else if (test_name == "short_resets") begin
+      run_short_resets();
     end else begin
       failure($sformatf("unknown test %s", test_name));
     end
