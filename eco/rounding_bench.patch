@@ -211,17 +211,17 @@
  def banks(builder):
      for _ in range(3):
          builder.random_group(128, 4, 3)
-@@ -219,6 +415,7 @@
-     ("banks", banks, False, "three back-to-back groups with distinct weights"),
-     ("resets", resets, False, "one group, for a core reset in mid-traffic and a rerun"),
-     ("errors", errors, False, "one one-layer group, for error responses"),
-+    ("rounding", rounding, False, "ties and near-ties in every layer of three, then every bit of the tie check"),
+@@ -235,6 +431,7 @@
+     ("errors", 8, errors, False, "one one-layer group, for error responses"),
+     ("full_rate", 10, full_rate, False, "one-strip frames of one and two layers, for the full input rate"),
+     ("pulses", 11, pulses, False, "a group to abort by short core resets, then a small group"),
++    ("rounding", 9, rounding, False, "ties and near-ties in every layer of three, then every bit of the tie check"),
  ]
  
  
 --- a/tb/conv_engine_tb.sv
 +++ b/tb/conv_engine_tb.sv
-@@ -947,6 +947,288 @@
+@@ -1004,6 +1004,288 @@
      end
    endtask
  
@@ -510,10 +510,10 @@
    // invalid descriptors, unmapped offsets and starts refused while PENDING
    task automatic run_banks();
      logic [31:0] value;
-@@ -1386,6 +1668,8 @@
-       run_errors();
-     end else if (test_name == "resets") begin
-       run_resets();
+@@ -1582,6 +1864,8 @@
+       run_full_rate();
+     end else if (test_name == "short_resets") begin
+       run_short_resets();
 +    end else if (test_name == "rounding") begin
 +      run_rounding();
      end else begin
@@ -521,24 +521,24 @@
      end
 --- a/designs/strip_unit.json
 +++ b/designs/strip_unit.json
-@@ -56,7 +56,8 @@
-       "+test=cases +cases=quant +rlat=60 +bp=10 +gap=10 +seed=12",
-       "+test=banks",
+@@ -58,7 +58,8 @@
        "+test=resets +seed=13",
--      "+test=errors +rlat=30 +bp=20 +gap=20 +seed=14"
-+      "+test=errors +rlat=30 +bp=20 +gap=20 +seed=14",
+       "+test=errors +rlat=30 +bp=20 +gap=20 +seed=14",
+       "+test=full_rate",
+-      "+test=short_resets"
++      "+test=short_resets",
 +      "+test=rounding +rlat=20 +bp=15 +gap=10 +seed=15"
      ]
    },
    "spec": "doc/spec.rst",
 --- a/designs/conv_engine.json
 +++ b/designs/conv_engine.json
-@@ -58,7 +58,8 @@
-       "+test=cases +cases=quant +rlat=60 +bp=10 +gap=10 +seed=12",
-       "+test=banks",
+@@ -60,7 +60,8 @@
        "+test=resets +seed=13",
--      "+test=errors +rlat=30 +bp=20 +gap=20 +seed=14"
-+      "+test=errors +rlat=30 +bp=20 +gap=20 +seed=14",
+       "+test=errors +rlat=30 +bp=20 +gap=20 +seed=14",
+       "+test=full_rate",
+-      "+test=short_resets"
++      "+test=short_resets",
 +      "+test=rounding +rlat=20 +bp=15 +gap=10 +seed=15"
      ]
    },
