@@ -52,7 +52,7 @@ First review
      - The input transform's range was stated as 510; -512 times -128 needs
        18 bits.
      - low
-     - Range -512 to 508 and an 18-bit product register.
+     - Range -512 to 510 and an 18-bit product register.
      - ``test=cases`` with ``quant`` (all -128 window, weight -128 at position 5)
    * - L1
      - Start and done toggles gave false events after a lone reset, and

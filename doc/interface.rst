@@ -89,7 +89,8 @@ Offset   Name            Access  Contents
 
 Registers reset to 0. Bits not listed read as 0 and ignore writes. An access
 to an offset not in the table completes with ``s_apb_pslverr`` high, reads
-0 and changes nothing.
+0 and changes nothing. A write to ``STATUS`` completes without error and
+changes nothing.
 
 ``PENDING`` is high from an accepted ``START`` until the core has copied the
 descriptor and the handshake has returned to idle. ``BUSY`` is high while a
@@ -106,7 +107,8 @@ a group runs are accepted and take effect at the next ``START``.
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. ``DONE`` is
 set when a group ends. If the group saw a read or write response other than
 OKAY, the matching ``ERROR`` bits and ``IRQ_STATUS.ERROR`` are set at the
-same time. A group with an error response still runs to its end with the
+same time. ``IRQ_STATUS.ERROR`` and the ``ERROR`` bits are cleared
+separately. A group with an error response still runs to its end with the
 data as received.
 
 Memory layout
@@ -118,7 +120,8 @@ the output base 32-byte aligned. The weight block at ``WGT`` (256-byte
 aligned) holds layer ``l``'s weights at ``WGT + 4096(l - 1)``, word
 ``16k + c`` (16 bytes, byte ``p`` = ``U[k][c][p]``), and the parameters at
 ``WGT + 12288``, 8 words a layer in the order of the weight store (doc/spec.rst).
-A group of ``n`` layers reads ``n`` weight blocks and ``8n`` parameter words.
+A group of ``n`` layers reads each word of its ``n`` weight blocks and ``8n``
+parameter words once.
 
 The engine reads only input pixels inside the frame, each once a round per
 partition that needs it, and writes each output pixel of the frame exactly
@@ -127,30 +130,30 @@ once. It writes nothing outside the output frame.
 Ordering and shared resources
 -----------------------------
 
-=========================================  ==================================================
-Case                                       Outcome
-=========================================  ==================================================
-``START`` while a group runs               accepted if no other start is pending; the group
-                                           queues and its weights load into the free bank
-``START`` while a group runs and another   ``PENDING`` stays high until the running group
-is queued                                  ends and the queued one starts
-``START`` or descriptor write while        ``s_apb_pslverr``, no effect
-``PENDING``
-Group whose input is an earlier output     safe for any addresses: a group's input reads
-                                           begin after every write of the group before it
-                                           has its B response
-Weight bank refill                         only after the last weight address of the group
-                                           that used the bank
-Line-buffer slot                           an input row is written only after its ring
-                                           position was released; a layer row is
-                                           overwritten only after its last read (schedule)
-Line-buffer macro, same cycle              transform read first, then output write, then
-                                           input beat
-Output FIFO full                           no last-layer tile is issued until four
-                                           unreserved entries exist in every partition
-Error response on R or B                   data used as received; reported with done
-Two groups end before software reads       ``DONE`` stays set; ``BUSY`` counts them down
-=========================================  ==================================================
+================================================================  ==================================================
+Case                                                              Outcome
+================================================================  ==================================================
+``START`` while a group runs                                      accepted if no other start is pending; the group
+                                                                  queues and its weights load into the free bank
+``START`` while a group runs and another is queued                ``PENDING`` stays high until the running group
+                                                                  ends and the queued one starts
+``START`` or descriptor write while ``PENDING``                   ``s_apb_pslverr``, no effect
+Group whose input is an earlier output                            safe for any addresses: a group's input reads
+                                                                  begin after every write of the group before it
+                                                                  has its B response
+Weight bank refill                                                only after the last weight address of the group
+                                                                  that used the bank
+Line-buffer slot                                                  an input row is written only after its ring
+                                                                  position was released; a layer row is
+                                                                  overwritten only after its last read (schedule)
+Line-buffer macro, same cycle                                     transform read first, then output write, then
+                                                                  input beat
+Write of 1 to a ``DONE`` or ``ERROR`` bit in the cycle it is set  the bit stays set
+Output FIFO full                                                  no last-layer tile is issued until four
+                                                                  unreserved entries exist in every partition
+Error response on R or B                                          data used as received; reported with done
+Two groups end before software reads                              ``DONE`` stays set; ``BUSY`` counts them down
+================================================================  ==================================================
 
 Resets
 ------
@@ -172,15 +175,20 @@ Core reset (``rst_n`` low)
   to three ``pclk`` cycles late. It then clears ``PENDING`` and ``BUSY`` and
   sets ``RESET``, and ``RESET`` falls once the notice has fallen. While
   ``RESET`` is high a ``START`` returns ``s_apb_pslverr``. The core takes no
-  start and reports no done until the notice has fallen. ``IRQ_STATUS``,
-  ``ERROR``, ``IRQ_ENABLE`` and the descriptor keep their values.
+  start and reports no done until the notice has fallen. The done of a group
+  that ended before ``rst_n`` fell is either set before ``RESET`` falls or
+  dropped. ``IRQ_STATUS``, ``ERROR``, ``IRQ_ENABLE`` and the descriptor keep
+  their values.
 
 APB reset (``presetn`` low)
   ``s_apb_pready`` and ``irq`` go low at once. All registers clear. The APB
   side raises its own notice to the core, and ``RESET`` stays high until the
   core has acknowledged it. The core then drops any done it has not yet
   reported and marks the running and queued groups so that they finish
-  without reporting done. The APB port takes transfers from the first
+  without reporting done. A ``START`` still in its handshake when
+  ``presetn`` falls either runs as a marked group or is dropped. The marked
+  groups have stopped writing when a group started after the reset reports
+  done. The APB port takes transfers from the first
   ``pclk`` edge after its reset synchronizer releases, two edges after
   ``presetn`` rises.
 

@@ -37,7 +37,7 @@ is ``(r, x)``. Position ``p = 4i + j`` names row ``i`` and column ``j`` of a
 Step                  Definition
 ====================  ========================================================
 Input transform       ``V = Bt d B`` per channel, ``Bt = [[1,0,-1,0],[0,1,1,0],[0,-1,1,0],[0,1,0,-1]]``.
-                      ``V`` is 10 bits signed, -512 to 508.
+                      ``V`` is 10 bits signed, -512 to 510.
 Weights               ``U[k][c][p]``, INT8, transformed and quantized offline
                       (``G g Gt`` rounded by the compiler, not by the engine).
 Products              ``M[k][p] = sum over c of U[k][c][p] * V[c][p]``; each
@@ -364,6 +364,9 @@ The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
 8 ps, with 5% OCV derates, in every mode. A crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` of at most 0.943 ns with
 ``set_false_path -hold``.
+
+Either clock may run slower than its rated frequency, in any ratio to the
+other.
 
 ``rst_n`` (core) and ``presetn`` (APB) are asserted asynchronously and leave
 reset through a two-flop reset synchronizer in their own domain. In
