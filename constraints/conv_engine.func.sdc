@@ -67,7 +67,7 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[20]}]
 
 # Resets
 # rst_n and presetn are asserted asynchronously. Each clears its reset
-# synchronizer and, for rst_n, gates the AXI valid and ready outputs at once.
+# synchronizers and, for rst_n, gates the AXI valid and ready outputs at once.
 # Their paths are bounded to one core period, and hold does not apply.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

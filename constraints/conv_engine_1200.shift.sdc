@@ -109,8 +109,8 @@ set_max_delay 833 -ignore_clock_latency -from $done_error -to [get_clocks pclk]
 set_false_path -hold -from $done_error -to [get_clocks pclk]
 
 # Reset synchronizers
-# Test mode bypasses both synchronizers at their output cell, so in shift the
+# Test mode bypasses the synchronizers at their output cell, so in shift the
 # release of their own stages reaches no register, and removal against the
 # shift clock does not apply. Recovery stays timed.
-set synchronizer_clears [get_pins {u_core_reset.stage*/RESETN u_apb_reset.stage*/RESETN}]
+set synchronizer_clears [get_pins {u_core_reset.stage*/RESETN u_core_reset_hold.stage*/RESETN u_apb_reset.stage*/RESETN}]
 set_false_path -hold -from [get_ports {rst_n presetn}] -to $synchronizer_clears

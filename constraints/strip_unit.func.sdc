@@ -31,7 +31,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Every port but clk_en has a register at the pin, and the top's partner
-# register sits within 25 um of it. We give the top 60% of the period, which
+# register sits within 25 um of it, except for rst_n, which comes from the
+# core's reset synchronizer. We give the top 60% of the period, which
 # covers its own clock skew against our mean and the wire, and keep 40% for
 # the pin-to-register path and the hold buffers that it may need.
 set registered_inputs [get_ports {rst_n bc_* in_* cfg_* scan_in*}]

@@ -31,7 +31,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Every port but clk_en has a register at the pin, and the top's partner
-# register sits within 25 um of it. As in the 1.06 GHz grade, the top takes
+# register sits within 25 um of it, except for rst_n, which comes from the
+# core's reset synchronizer. As in the 1.06 GHz grade, the top takes
 # 60% of the period (500 of 833 ps), which covers its own clock skew against
 # our mean and the wire, and we keep 40% (333 ps) for the pin-to-register
 # path and the hold buffers that it may need.

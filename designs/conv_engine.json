@@ -3,6 +3,7 @@
   "files": [
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
+    "rtl/reset_extender.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_256x128.sv",

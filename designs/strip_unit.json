@@ -27,6 +27,7 @@
       "sim/models/fakeram_256x128.v",
       "rtl/synchronizer.sv",
       "rtl/reset_synchronizer.sv",
+      "rtl/reset_extender.sv",
       "rtl/sram_256x128.sv",
       "rtl/skid_buffer.sv",
       "rtl/output_fifo.sv",

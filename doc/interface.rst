@@ -53,7 +53,8 @@ Signals                                    Dir   Notes
 
 The engine never throttles R or B: ``m_axi_rready`` and ``m_axi_bready`` are
 high whenever the core is out of reset. It holds at most four read bursts
-and eight write bursts outstanding. W beats of a burst may go before, with
+and eight write bursts outstanding, and the input row bursts of at most one
+row for each partition. W beats of a burst may go before, with
 or after its AW.
 
 APB slave
@@ -166,9 +167,9 @@ Core reset (``rst_n`` low)
   because they are gated by the asynchronously asserted reset. Every
   transaction on both ends of the link is abandoned: ``rst_n`` is the link's
   ARESETn, and the slave must be reset with it. The partitions, both weight
-  banks, the queue and all FIFOs are emptied. The core leaves reset two
-  ``clk`` edges after ``rst_n`` rises, and its AXI outputs may go valid from
-  the third.
+  banks, the queue and all FIFOs are emptied. The core, partitions included,
+  leaves reset three ``clk`` edges after ``rst_n`` rises, however short the
+  reset, and its AXI outputs may go valid from the fourth.
 
   The core raises a reset notice that stays high until the APB side has
   acknowledged it, however short the reset. The APB side sees the notice up

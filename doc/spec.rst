@@ -231,9 +231,22 @@ Each pair's macros are shared by three users, served in this order:
 2. The output transform writes a pixel of layer 1 or 2 (one pair).
 3. Input beats, from a FIFO of 8 beats.
 
-The input transform reads at most four columns in a row of cycles and the
-output transform writes four pixels a tile, so the FIFO never fills and
-``in_*`` has no ready. A bench assertion checks that it never overflows.
+``in_*`` has no ready and the FIFO pops at most one beat a cycle, so each
+cycle in which the head beat is held adds one to the fill, and only a cycle
+without a beat takes it back. The fill is bounded from both sides:
+
+- The input transform asks for a read only in a cycle after one with no beat
+  waiting. A read therefore holds at most one beat, and no further read is
+  asked until the FIFO is empty.
+- The top fetches one input row at a time for each partition, and the next
+  only 16 cycles after the last beat of the one before. A row is at most 70
+  beats, so the FIFO stays busy for well under 248 cycles at a stretch.
+  Tiles leave the lanes at least 256 cycles apart, so the output transform
+  writes at most one tile's four pixels in such a stretch.
+
+The fill is at most five beats (one read and four pixel writes), the FIFO is
+empty nine cycles after a row's last beat, and the next row finds it empty.
+A bench assertion checks that it never overflows.
 
 Tile store
 ----------
@@ -370,10 +383,18 @@ other.
 
 ``rst_n`` (core) and ``presetn`` (APB) are asserted asynchronously and leave
 reset through a two-flop reset synchronizer in their own domain. In
-``test_mode`` the synchronizer is bypassed. Everything else resets
+``test_mode`` the synchronizers are bypassed. Everything else resets
 synchronously, because no ASAP7 scan flop has an asynchronous reset. The
 partition's ``rst_n`` is a synchronous input, registered at the pin, and the
 top holds every ``clk_en`` high during reset and for four cycles after it.
+
+The partitions' ``rst_n`` pins take the core synchronizer's output, and
+each partition registers it at the pin. The top's own logic takes its reset
+from one more stage (``reset_extender``), cleared by ``rst_n`` with the
+synchronizer, so that both levels leave reset at the same edge, three edges
+after ``rst_n`` rises, for any pulse width. A reset that holds no clock edge
+therefore cannot let the top run while a partition still presents an output
+of the aborted group.
 
 Each partition has one clock gate (``clock_gate``) at its clock root, whose
 enable ``clk_en`` comes from the top. The top gates its weight store,

@@ -312,9 +312,37 @@ module axi_master (
   logic [35:0] second_word;
   logic        row_push;
 
-  assign row_ready = read_state == A_IDLE;
+  // A partition's next row is fetched only once every beat of its last row
+  // has arrived and RowGap cycles have passed. Its input FIFO then drains
+  // between rows, and with one row at a time it holds at most five beats.
+  localparam int RowGap = 16;
+
+  logic [3:0][1:0] row_bursts;
+  logic [3:0][4:0] row_gap_count;
+  logic [3:0]      row_quiet;
+
+  for (genvar p = 0; p < 4; p++) begin : gen_row_pace
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        row_bursts[p] <= '0;
+        row_gap_count[p] <= '0;
+      end else begin
+        row_bursts[p] <= row_bursts[p] + {1'b0, row_push && row_target == 2'(p)}
+                       - {1'b0, tag_pop && head.input_row && head.target == 2'(p)};
+        if (beat_valid[p]) begin
+          row_gap_count[p] <= 5'(RowGap);
+        end else if (row_gap_count[p] != '0) begin
+          row_gap_count[p] <= row_gap_count[p] - 5'd1;
+        end
+      end
+    end
+
+    assign row_quiet[p] = row_bursts[p] == '0 && row_gap_count[p] == '0;
+  end
+
+  assign row_ready = read_state == A_IDLE && row_quiet[row_partition];
   assign page_room = 9'd256 - {1'b0, row_word[7:0]};
-  assign weight_push = read_state == A_IDLE && !row_valid && load_active && !load_issued && ar_ready && tag_room;
+  assign weight_push = read_state == A_IDLE && !(row_valid && row_ready) && load_active && !load_issued && ar_ready && tag_room;
   assign row_push = (read_state == A_FIRST || read_state == A_SECOND) && ar_ready && tag_room;
   assign ar_push = weight_push || row_push;
 
@@ -350,7 +378,7 @@ module axi_master (
     end else begin
       case (read_state)
         A_IDLE: begin
-          if (row_valid) begin
+          if (row_valid && row_ready) begin
             read_state <= A_ADD;
           end
         end
@@ -372,7 +400,7 @@ module axi_master (
   end
 
   always_ff @(posedge clk) begin
-    if (read_state == A_IDLE && row_valid) begin
+    if (row_valid && row_ready) begin
       row_base <= row_address;
       row_offset <= row_first;
       row_length <= row_beats;

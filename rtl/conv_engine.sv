@@ -63,6 +63,11 @@ module conv_engine (
 );
 
   // resets
+  // The partitions register their reset at the pin, one edge after the
+  // synchronizer, so the top's own logic leaves reset one edge later too,
+  // through one more stage. Both levels then leave reset at the same edge
+  // for any pulse width, and no output of aborted work crosses between them.
+  logic partition_rst_n;
   logic core_rst_n;
   logic apb_rst_n;
 
@@ -70,7 +75,15 @@ module conv_engine (
     .clk         (clk),
     .async_rst_n (rst_n),
     .test_mode   (test_mode),
-    .sync_rst_n  (core_rst_n)
+    .sync_rst_n  (partition_rst_n)
+  );
+
+  reset_extender u_core_reset_hold (
+    .clk            (clk),
+    .async_rst_n    (rst_n),
+    .release_n      (partition_rst_n),
+    .test_mode      (test_mode),
+    .extended_rst_n (core_rst_n)
   );
 
   reset_synchronizer u_apb_reset (
@@ -406,7 +419,6 @@ module conv_engine (
   );
 
   // partner registers of the partitions
-  logic [3:0]   part_rst_n;
   logic [3:0]   part_clk_en;
   logic [1:0]   cfg_layers [4];
   logic [12:0]  cfg_height [4];
@@ -441,7 +453,6 @@ module conv_engine (
       .idle            (port_idle[p]),
       .tile_beat_valid (tile_beat_valid[p]),
       .tile_beat_data  (tile_beat_data[p]),
-      .part_rst_n      (part_rst_n[p]),
       .part_clk_en     (part_clk_en[p]),
       .cfg_layers      (cfg_layers[p]),
       .cfg_height      (cfg_height[p]),
@@ -462,7 +473,7 @@ module conv_engine (
   // partitions
   strip_unit u_strip0 (
     .clk         (clk),
-    .rst_n       (part_rst_n[0]),
+    .rst_n       (partition_rst_n),
     .clk_en      (part_clk_en[0]),
     .bc_valid    (bc_valid[0]),
     .bc_start    (bc_start[0]),
@@ -490,7 +501,7 @@ module conv_engine (
 
   strip_unit u_strip1 (
     .clk         (clk),
-    .rst_n       (part_rst_n[1]),
+    .rst_n       (partition_rst_n),
     .clk_en      (part_clk_en[1]),
     .bc_valid    (bc_valid[1]),
     .bc_start    (bc_start[1]),
@@ -518,7 +529,7 @@ module conv_engine (
 
   strip_unit u_strip2 (
     .clk         (clk),
-    .rst_n       (part_rst_n[2]),
+    .rst_n       (partition_rst_n),
     .clk_en      (part_clk_en[2]),
     .bc_valid    (bc_valid[2]),
     .bc_start    (bc_start[2]),
@@ -546,7 +557,7 @@ module conv_engine (
 
   strip_unit u_strip3 (
     .clk         (clk),
-    .rst_n       (part_rst_n[3]),
+    .rst_n       (partition_rst_n),
     .clk_en      (part_clk_en[3]),
     .bc_valid    (bc_valid[3]),
     .bc_start    (bc_start[3]),

@@ -15,6 +15,7 @@ module input_transform (
   input  logic [3:0][1:0]       pair_slot,
   input  logic                  left,
   input  logic [6:0]            cols,
+  input  logic                  beat_waiting,
   output logic                  read_valid,
   output logic [3:0][7:0]       read_address,
   input  logic [3:0][127:0]     read_data,
@@ -55,7 +56,10 @@ module input_transform (
     end
   end
 
-  // Column reads: x-1 to x+2 for a band's first tile, else x+1 and x+2
+  // Column reads: x-1 to x+2 for a band's first tile, else x+1 and x+2.
+  // A read waits while an input beat waits, because the beat has no ready
+  // and its FIFO must not fill.
+  logic       read_now;
   logic       column_inside;
   logic [2:0] column_valid_q;
   logic [1:0] read_returning_q;
@@ -64,6 +68,7 @@ module input_transform (
   // A partition without a strip reads zero everywhere, its halo columns included
   assign column_inside = (cols_q != 7'd0) && !(left_q && read_column_q < 0) && (read_column_q < $signed({1'b0, cols_q}));
   assign column_index  = 8'(read_column_q + 8'sd3);
+  assign read_now      = (state_q == Read) && !beat_waiting;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -79,7 +84,7 @@ module input_transform (
           end
         end
         Read: begin
-          if (reads_left_q == 2'd0) begin
+          if (read_now && (reads_left_q == 2'd0)) begin
             state_q <= Drain;
           end
         end
@@ -106,7 +111,7 @@ module input_transform (
     if (start) begin
       read_column_q <= first ? column - 8'sd1 : column + 8'sd1;
       reads_left_q  <= first ? 2'd3 : 2'd1;
-    end else if (state_q == Read) begin
+    end else if (read_now) begin
       read_column_q <= read_column_q + 8'sd1;
       reads_left_q  <= reads_left_q - 2'd1;
     end
@@ -118,7 +123,7 @@ module input_transform (
       read_valid       <= 1'b0;
       read_returning_q <= 2'd0;
     end else begin
-      read_valid       <= state_q == Read;
+      read_valid       <= read_now;
       read_returning_q <= {read_returning_q[0], read_valid};
     end
   end

@@ -1,8 +1,9 @@
 // Line buffer: eight macros in four pairs, the slot arbiter and the input FIFO.
 // Each pair serves its users in a fixed order: a transform read of all eight
 // macros, then an output-transform write of one pixel, then the oldest input
-// beat. The choice is registered in front of the macros, so read data is seen
-// two cycles after the request.
+// beat. The transform asks for a read only in a cycle after one with no beat
+// waiting, so a read holds at most one beat. The choice is registered in
+// front of the macros, so read data is seen two cycles after the request.
 module line_buffer (
   input  logic                  clk,
   input  logic                  reset_n,
@@ -14,6 +15,7 @@ module line_buffer (
   input  logic [7:0]            write_address,
   input  logic [15:0][6:0]      write_channels,
   output logic                  write_grant,
+  output logic                  beat_waiting,
   input  logic                  beat_valid,
   input  logic [127:0]          beat_data,
   input  logic [1:0]            beat_pair,
@@ -52,6 +54,7 @@ module line_buffer (
   // Arbitration by pair: a transform read takes all pairs, and an input beat
   // waits only for a pixel write to its own pair
   assign write_grant       = write_valid && !read_valid;
+  assign beat_waiting      = fifo_not_empty;
   assign fifo_pop          = fifo_not_empty && !read_valid && !(write_valid && (write_pair == head_pair));
   assign row_written       = fifo_pop && head_last;
   assign row_written_round = head_round;

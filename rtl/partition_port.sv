@@ -23,7 +23,6 @@ module partition_port (
   output logic [127:0] tile_beat_data,
 
   // partition pins
-  output logic         part_rst_n,
   output logic         part_clk_en,
   output logic [1:0]   cfg_layers,
   output logic [12:0]  cfg_height,
@@ -39,11 +38,6 @@ module partition_port (
   input  logic         out_valid,
   input  logic [127:0] out_data
 );
-
-  // reset follows the core reset synchronizer by one cycle
-  always_ff @(posedge clk) begin
-    part_rst_n <= rst_n;
-  end
 
   // clock enable is forced high through reset
   always_ff @(posedge clk) begin

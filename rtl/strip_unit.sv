@@ -175,6 +175,7 @@ module strip_unit #(
   logic [7:0]          lb_write_address;
   logic [15:0][6:0]    lb_write_channels;
   logic                lb_write_grant;
+  logic                lb_beat_waiting;
 
   line_buffer u_line_buffer (
     .clk               (gated_clk),
@@ -187,6 +188,7 @@ module strip_unit #(
     .write_address     (lb_write_address),
     .write_channels    (lb_write_channels),
     .write_grant       (lb_write_grant),
+    .beat_waiting      (lb_beat_waiting),
     .beat_valid        (in_valid_q),
     .beat_data         (in_data_q),
     .beat_pair         (beat_pair),
@@ -217,6 +219,7 @@ module strip_unit #(
     .pair_slot     (transform_pair_slot),
     .left          (transform_left),
     .cols          (transform_cols),
+    .beat_waiting  (lb_beat_waiting),
     .read_valid    (lb_read_valid),
     .read_address  (lb_read_address),
     .read_data     (lb_read_data),

@@ -71,7 +71,7 @@ set m8_m9_cut_pitch 0.114
 set supply_pin_layer M9
 
 # Scan
-set scan_exclude {*u_core_reset.* *u_apb_reset.*}
+set scan_exclude {*u_core_reset.* *u_core_reset_hold.* *u_apb_reset.*}
 set scan_chains {clk {16 17 18 19} pclk {20}}
 set sync_first_stage_pattern *stage1*
 set sync_stage_map {stage1 stage2}
