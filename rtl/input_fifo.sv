@@ -62,4 +62,8 @@ module input_fifo #(
   // The input has no ready, so a full FIFO would lose a beat
   assert property (@(posedge clk) disable iff (!assertions_armed || reset_n !== 1'b1) !(push && (count_q == 4'd8)));
 
+  // One read and one tile's pixel writes can hold beats between two empty
+  // cycles, so the fill never passes five
+  assert property (@(posedge clk) disable iff (!assertions_armed || reset_n !== 1'b1) count_q <= 4'd5);
+
 endmodule

@@ -59,6 +59,33 @@ module line_buffer (
   assign row_written       = fifo_pop && head_last;
   assign row_written_round = head_round;
 
+  // Row pacing check: the top sends a partition's next row only after the
+  // FIFO has had time to drain, so each row's first beat finds it empty
+  logic row_open_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      row_open_q <= 1'b0;
+    end else if (beat_valid) begin
+      row_open_q <= !beat_last;
+    end
+  end
+
+  logic [7:0] reset_history = 8'hff;
+  logic       assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], reset_n};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_history == 8'h00) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!assertions_armed || reset_n !== 1'b1) !(beat_valid && !row_open_q && (u_input_fifo.count_q != 4'd0)));
+
   // Macro input registers; a pixel and a beat can go to two pairs at once
   logic [3:0]       pair_enable_q;
   logic             macro_write_q;
