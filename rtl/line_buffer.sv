@@ -1,8 +1,9 @@
 // Line buffer: eight macros in four pairs, the slot arbiter and the input FIFO.
 // Each pair serves its users in a fixed order: a transform read of all eight
 // macros, then an output-transform write of one pixel, then the oldest input
-// beat. The choice is registered in front of the macros, so read data is seen
-// two cycles after the request.
+// beat. The transform asks for a read only in a cycle after one with no beat
+// waiting, so a read holds at most one beat. The choice is registered in
+// front of the macros, so read data is seen two cycles after the request.
 module line_buffer (
   input  logic                  clk,
   input  logic                  reset_n,
@@ -14,6 +15,7 @@ module line_buffer (
   input  logic [7:0]            write_address,
   input  logic [15:0][6:0]      write_channels,
   output logic                  write_grant,
+  output logic                  beat_waiting,
   input  logic                  beat_valid,
   input  logic [127:0]          beat_data,
   input  logic [1:0]            beat_pair,
@@ -52,9 +54,37 @@ module line_buffer (
   // Arbitration by pair: a transform read takes all pairs, and an input beat
   // waits only for a pixel write to its own pair
   assign write_grant       = write_valid && !read_valid;
+  assign beat_waiting      = fifo_not_empty;
   assign fifo_pop          = fifo_not_empty && !read_valid && !(write_valid && (write_pair == head_pair));
   assign row_written       = fifo_pop && head_last;
   assign row_written_round = head_round;
+
+  // Row pacing check: the top sends a partition's next row only after the
+  // FIFO has had time to drain, so each row's first beat finds it empty
+  logic row_open_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      row_open_q <= 1'b0;
+    end else if (beat_valid) begin
+      row_open_q <= !beat_last;
+    end
+  end
+
+  logic [7:0] reset_history = 8'hff;
+  logic       assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], reset_n};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_history == 8'h00) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!assertions_armed || reset_n !== 1'b1) !(beat_valid && !row_open_q && (u_input_fifo.count_q != 4'd0)));
 
   // Macro input registers; a pixel and a beat can go to two pairs at once
   logic [3:0]       pair_enable_q;
