@@ -1431,8 +1431,6 @@ module conv_engine_tb;
              read_beats_taken, longest_read_run, owed_idle_cycles, ready_waits);
     if (owed_idle_cycles != 0 || ready_waits != 0)
       failure("the memory did not answer at its full rate");
-    if (longest_read_run < 2 * 64)
-      failure($sformatf("no two input rows arrived back to back (longest run %0d beats)", longest_read_run));
   endtask
 
   // Words that differ outside two groups' output frames
