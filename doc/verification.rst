@@ -20,8 +20,9 @@ tested where it stands, by the same bench (instance ``dut.u_strip0``).
 Runs
 ----
 
-Each run is one plusargs entry of designs/conv_engine.json. The eight runs
-take about 35 s together in Verilator.
+Each run is one plusargs entry of designs/conv_engine.json. The ten runs
+take about 22 s together in Verilator, as sign-off's bench check counts
+them (``rtl_simulation_s``).
 
 ==========================================  ============================================================
 Run                                         What it covers
@@ -44,7 +45,39 @@ Run                                         What it covers
                                             groups, short pulses, a start in the first allowed cycle
 ``test=errors``                             SLVERR on read beats and B responses; WREADY held low for
                                             600 cycles; B responses held for 1,200 cycles
+``test=full_rate``                          six one-strip groups (54 x 8 and 50 x 8 with two layers,
+                                            64 x 16, 34 x 12, 44 x 10 and 60 x 8 with one), each
+                                            alone, with R beats from the cycle after each AR and every
+                                            ready high, so partition 0 takes every input row at one
+                                            beat a cycle
+``test=short_resets``                       21 core resets of 20 to 480 ps with no rising ``clk`` edge
+                                            while ``rst_n`` is low, one a cycle from 213 to 233 cycles
+                                            after the 30th AW handshake of a 142 x 2 group, each
+                                            followed by a 16 x 2 group
 ==========================================  ============================================================
+
+The ``full_rate`` run sets the slave's read latency to 0, with no stalls or
+gaps, whatever its plusargs say, and fails unless the slave kept every ready
+high and never left R idle while it owed a beat. On the RTL before the input
+FIFO was mended, every shape in it overflowed the FIFO. Only the 54 x 8 and
+64 x 16 groups also gave wrong pixels, so on a netlist, which carries no
+assertion, only those two would have failed.
+
+The ``short_resets`` run counts its steps from the aborted group's AW
+handshakes, not from anything inside the design, so it runs unchanged on a
+netlist. The steps cover the cycles in which the partitions hand the tile's
+output beats to the top. On the RTL before the reset was mended, pulses 221
+to 225 cycles after the 30th handshake left a beat of the aborted group at
+the head of the next group's output, and every later beat one place late.
+After each pulse the bench waits for ``RESET`` to fall, runs the small group
+and compares its whole frame and every memory word outside the two frames.
+The aborted group's frame is undefined after the reset and is not compared.
+
+The protocol checker samples ``rst_n`` at ``clk`` edges only, so it never
+sees such a pulse and would keep the bursts that the reset abandoned. The
+bench therefore gives it a copy of ``rst_n`` that stays low until the first
+rising edge after the pulse. For a reset that spans an edge the copy is
+``rst_n`` itself.
 
 ``tile_cycles`` is measured at the AXI write port, since the bench may not
 look inside the design. For each round, it is the interval between the
@@ -66,6 +99,22 @@ mutants, control       18 of 20 (bar 14)           18 of 20 (bar 14)
 gatesim, 2 netlists     8 of 8 runs, every start    8 of 8 runs, every start
 =====================  ==========================  ==========================
 
+These figures are from before the runs ``full_rate`` and ``short_resets``
+were added. With them, on the RTL with the input FIFO and the short reset
+mended, both levels pass ``signoff run ... --only
+lock,design,bench,coverage,mutants`` with the figures below. The gate-level
+runs have not been repeated with the two new runs.
+
+=====================  ==========================  ==========================
+Check                  conv_engine                 strip_unit
+=====================  ==========================  ==========================
+bench (10 runs)        pass, 22.0 s                pass, 21.8 s
+coverage, lines        99.8% (1,303 of 1,306)      100% (528 of 528)
+coverage, branches     99.3% (576 of 580)          100% (224 of 224)
+mutants, all           30 of 30 (bar 26)           28 of 30 (bar 26)
+mutants, control       17 of 20 (bar 14)           18 of 20 (bar 14)
+=====================  ==========================  ==========================
+
 The uncovered lines at the top are the ``default`` items of three fully
 decoded state machines, and one branch for a partition still busy 32 cycles
 after its last tile, which cannot happen because the partition never
@@ -74,8 +123,10 @@ stalls.
 Surviving mutants
 -----------------
 
-Seven mutants survive across both levels. For each we looked for a test at
-the ports and found none, for the reason given. They remain listed here as
+Seven mutants survive across both levels in the draw with the ten runs. The
+first row below survived only the earlier draw, and the last row only the
+new one, whose RTL has the row gap. For each we looked for a test at the
+ports and found none, for the reason given. They remain listed here as
 weaknesses of the bench.
 
 =====================================================  ===========================================================
@@ -92,6 +143,10 @@ partition, bit 4 of ``walk_step_q + 1`` stuck at 0     same effect as the row ab
 partition, ``result_channel_q[7]`` inverted            tile tags are captured at channel 8 instead of 0 and do
                                                        not change within a tile
 partition, leave-capture condition inverted            the captured values are already stable through the window
+top, ``RowGap`` loaded as 0 instead of 16              the input transform already waits for every waiting input
+                                                       beat, so rows fetched back to back filled the input FIFO
+                                                       to at most 3 of 8 beats in every run; the 16-cycle gap is
+                                                       margin that no run needs
 =====================================================  ===========================================================
 
 Scan shift
@@ -329,6 +384,13 @@ coverage, branches     99.3% (564 of 568)          100% (219 of 219)
 mutants, all           29 of 30 (bar 26)           28 of 30 (bar 26)
 mutants, control       18 of 20 (bar 14)           18 of 20 (bar 14)
 =====================  ==========================  ==========================
+
+With ``full_rate`` and ``short_resets`` added, the copy's bench has eleven
+runs, and the rounding case keeps its seed and data. On the mended RTL both
+levels passed the same checks again: bench in 20.7 s and 20.4 s, coverage of
+lines and branches 99.8% and 99.3% at the top and 100% in the partition,
+mutants 30 of 30 and 17 of 20 at the top, and 28 of 30 and 18 of 20 in the
+partition.
 
 The survivors are those of the frozen design listed above, and the draw put
 no mutant into the tie check. We therefore mutated the tie check by hand, in
