@@ -9,7 +9,7 @@ gds = "build/strip_unit_eco/final.gds"
 [frozen]
 start = "build/strip_unit/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_output_transform.u_requantizer._3679_", "u_output_transform.u_requantizer._3768_"]
+except = ["u_output_transform.u_requantizer._3530_", "u_output_transform.u_requantizer._3611_"]
 reason = "the two gates that fed only the old rounding of result[0] drive nothing once the register takes the new cone, and the ECO removes them"
 
 # The specification allows 3% of the partition's instances to change. The
