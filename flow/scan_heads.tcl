@@ -11,7 +11,9 @@
 
 set block [ord::get_db_block]
 
-# The head's scan input and the cells between it and the port
+# The head's scan input and the buffers between it and the port. Setup
+# repair can leave an inverter pair on the way; it is passed and kept,
+# because only buffers can be taken out.
 proc head_path {net} {
   set cells {}
   while {1} {
@@ -23,14 +25,16 @@ proc head_path {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return [list $iterm $cells]
       }
-      if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
         set next [$iterm getInst]
       }
     }
     if {$next eq "NULL"} {
       error "scan heads: no scan input behind [$net getName]"
     }
-    lappend cells $next
+    if {![string match INV* [[$next getMaster] getName]]} {
+      lappend cells $next
+    }
     set net [[$next findITerm Y] getNet]
   }
 }
