@@ -175,12 +175,13 @@ Every partition port is registered at the pin inside the partition, and its
 partner register at the top must be within 25 um of the pin. The floorplan
 finds the partners by connectivity, not by name: the register that drives
 each partition input, or that each partition output loads, through any
-buffers (432 per partition). The side strip beside each partition is cut
+buffers (431 per partition). The side strip beside each partition is cut
 into bins of 6.48 um, and each register is held in the bin of its pin by an
 inclusive region. That bounds the distance by the strip width plus one bin,
 15.9 + 6.5 = 22.4 um, and the placed top has 22.1 um at most. Four pins of
 each partition (``out_valid``, ``st_ready``, ``st_row_free``, ``st_idle``)
-feed logic at the top rather than a register, so they have no partner.
+feed logic at the top rather than a register, and ``rst_n`` comes from the
+core's reset synchronizer, so these have no partner.
 
 Pins
 ~~~~

@@ -216,7 +216,9 @@ every port but ``clk_en``  0 to 566 ps, in and out    0 to 4.0 ns, in and out
 =========================  =========================  ==========================
 
 Every port but ``clk_en`` has a register at the pin, and the top's partner
-register sits within 25 um of it (22.1 um at most in the placed top). The
+register sits within 25 um of it (22.1 um at most in the placed top).
+``rst_n`` has no partner, because it comes from the core's reset
+synchronizer. The
 top takes 60% of the period, which must cover its own clock skew against
 the partition's mean and the wire, and the partition keeps 40% for the path
 from the pin to its register and the hold buffers there. The minimum of 0
@@ -297,7 +299,7 @@ Scan and test
 -------------
 
 In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks run
-at 10 ns. ``test_mode`` bypasses the two reset synchronizers, so the tester
+at 10 ns. ``test_mode`` bypasses the reset synchronizers, so the tester
 drives ``rst_n`` and ``presetn`` like any other input, and ``scan_en``
 opens every clock gate whatever its enable. The test ports are on the
 south edge of the spine. Every chain stays in one clock domain, and
@@ -330,10 +332,11 @@ paths to one core period in ``func``. What each reset alone does at the
 ports is in doc/interface.rst (Resets).
 
 Inside the block the partitions' ``rst_n`` is synchronous and registered
-at the pin. The top drives it from the core's synchronized reset through
-the port register beside each partition, and holds every ``clk_en`` high
-during reset and for four cycles after it, so that every partition
-register sees the reset clocked.
+at the pin. The top drives it straight from the core's reset synchronizer
+and takes its own reset from one more stage, so both levels leave reset at
+the same edge, three edges after ``rst_n`` rises, however short the pulse.
+The top holds every ``clk_en`` high during reset and for four cycles after
+it, so that every partition register sees the reset clocked.
 
 Known weak points
 -----------------
