@@ -23,6 +23,16 @@ if {[info exists eco_macro_hold_uncertainty]} {
   puts "eco: hold uncertainty $eco_macro_hold_uncertainty at [llength $uncertain_pins] macro clock pins"
 }
 
+# A level may also ask its core-clock output ports for more setup in this
+# stage alone. Their budgets count from the mean clock arrival at the
+# registers, and with the partitions' registers counted, as flat timing
+# counts them, that mean lies earlier than the top's own.
+if {[info exists eco_output_setup_extra]} {
+  set extra_ports [get_ports -filter "direction == output" $eco_output_ports]
+  set_output_delay {*}[at_mean_arrival clk] -max [expr {$eco_output_budget + $eco_output_setup_extra}] -add_delay $extra_ports
+  puts "eco: $eco_output_setup_extra ps more setup at [llength $extra_ports] output ports"
+}
+
 lassign [split $signal_layers -] bottom_layer top_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $platform/rcx_patterns.rules

@@ -30,3 +30,13 @@ set hold_recovery_passes 4
 # pins with 18 ps of uncertainty, 10 ps above the SDC's 8 ps, which with its
 # 5 ps hold margin covers 15 ps of that gap.
 set eco_macro_hold_uncertainty 18
+
+# Routed ECO, output ports
+# The AXI outputs' budgets count from the mean clock arrival at the
+# registers. Flat timing counts the partitions' registers too, which puts
+# that mean some 50 ps earlier than the top alone sees it, and the first
+# mended layout missed by 5.0 ps flat on m_axi_wdata[105] while the top met.
+# The routed ECO therefore asks 60 ps more of these ports than the SDC's 470.
+set eco_output_ports m_axi_*
+set eco_output_budget 470
+set eco_output_setup_extra 60
