@@ -102,8 +102,9 @@ gatesim, 2 netlists     8 of 8 runs, every start    8 of 8 runs, every start
 These figures are from before the runs ``full_rate`` and ``short_resets``
 were added. With them, on the RTL with the input FIFO and the short reset
 mended, both levels pass ``signoff run ... --only
-lock,design,bench,coverage,mutants`` with the figures below. The gate-level
-runs have not been repeated with the two new runs.
+lock,design,bench,coverage,mutants`` with the figures below. The whole
+sign-off runs of the mended layouts (runs/mend.rst) ran the ten runs on
+the netlists too, and gatesim passed in each of them.
 
 =====================  ==========================  ==========================
 Check                  conv_engine                 strip_unit
@@ -269,10 +270,11 @@ folder, as the three flavours have the same function.
 Gate-level simulation
 ---------------------
 
-Sign-off runs the eight bench runs on the synthesized and the final netlist
+Sign-off runs the bench runs on the synthesized and the final netlist
 of each level, from random start states (seeds 1 to 3) and from all ones.
-The partition's own assertions (input FIFO overflow, a line-buffer row
-written before its last read, the tile's layer tag) run in every RTL
+The partition's own assertions (input FIFO overflow, the FIFO's fill of at
+most five beats, an empty FIFO at each input row's first beat, a
+line-buffer row written before its last read, the tile's layer tag) run in every RTL
 simulation and in the top's runs on its synthesized netlist, where the
 partitions are simulated from their RTL. They arm only after eight
 consecutive cycles of reset. An earlier version armed after one, and from
@@ -283,6 +285,13 @@ ahead of the partition's reset, so eight low samples come only from a real
 reset. A forced tile start into an empty store after reset still fires the
 assertion. A mutant of the arming code that never arms would survive,
 because every test that passes also passes with the assertions off.
+
+The two FIFO bounds were each seen to fail once, in scratch builds of the
+``full_rate`` run. With the input transform and the AXI master as they were
+before the FIFO was mended, the fill bound fired at 864 ns, ahead of the
+overflow at 1,113 ns. With the fill and overflow checks taken out of that
+build, the row check fired at 884 ns, when a row began while the FIFO still
+held beats of the one before.
 
 Late change: half-to-even rounding
 ----------------------------------

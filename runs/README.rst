@@ -640,3 +640,47 @@ of targets, open items and weak points, is kept in history.rst.
      - 0
      - 5,733 and 4,774 (changed); 5,722 and 4,774 (frozen)
      - recovery-1200.rst
+   * - mend-1
+     - 60d2c90
+     - both, changed and frozen (1.06 GHz)
+     - ``make signoff`` on the mended sources: ``strip_unit`` SIGNOFF PASS; ``conv_engine`` FAIL on the record check alone; ``strip_unit_eco`` FAIL on the frozen check alone (gate names of the earlier synthesis); flat timing and every target pass
+     - partition +53.8, top +59.5, flat +51.0
+     - 0
+     - partition +10.9, top +10.8, flat +10.8 (FF)
+     - 0
+     - 0
+     - 5,716 and 4,812 (frozen)
+     - mend.rst
+   * - mend-2
+     - 548a494
+     - strip_unit_1200, conv_engine_1200
+     - grade layouts and ``make signoff-1200 GRADE_SIGNOFF_FLAGS=--record``: both SIGNOFF PASS; flat timing FAIL on ``m_axi_wdata[105]``
+     - partition +4.3, top +34.7, flat -5.0
+     - -5.0 (flat)
+     - partition +6.9, top +6.7, flat +1.5 (FF)
+     - 0
+     - 0
+     - 5,244 and 4,688
+     - mend.rst
+   * - mend-3
+     - 33193b8
+     - strip_unit_eco, conv_engine_eco
+     - ``make signoff-eco targets-eco ECO_SIGNOFF_FLAGS=--record`` on mend-1's layouts: both SIGNOFF PASS, flat timing and every target pass
+     - partition +44.1, top +59.5, flat +32.9
+     - 0
+     - partition +10.9, top +10.8, flat +10.8 (FF)
+     - 0
+     - 0
+     - 5,726 and 4,812
+     - mend.rst
+   * - mend-4
+     - 978643f
+     - conv_engine_1200, flat
+     - grade top rebuilt with 60 ps more setup at the AXI outputs in its routed ECO, ``make signoff-conv_engine_1200 GRADE_SIGNOFF_FLAGS=--record``, targets, views, power at 943 ps, hold cells: SIGNOFF PASS, every target passes but the partition's utilization
+     - +37.4, flat +23.8
+     - 0
+     - +6.8, flat +1.6 (FF)
+     - 0
+     - 0
+     - 4,689
+     - mend.rst
