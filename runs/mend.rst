@@ -187,3 +187,28 @@ the mend.
 
 Not checked here: release runs (``--release``) of the mended
 configurations, and a ``--record`` run of release 1.0's frozen top.
+
+Sign-off report excerpts
+------------------------
+
+The verdict lines are those of mend-1 (three), mend-2 (two), mend-3 (two)
+and mend-4 (one), then the flat timing of mend-1 to mend-4 in turn, then
+mend-4's power with the bench at 943 ps and its hold-cell counts.
+
+::
+
+   SIGNOFF FAIL strip_unit_eco (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS strip_unit: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL conv_engine (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS strip_unit_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS conv_engine_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS strip_unit_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS conv_engine_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS conv_engine_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS: worst setup slack 51.0 ps, worst hold slack 10.8 ps
+   FAIL: worst setup slack -5.0 ps, worst hold slack 1.5 ps
+   PASS: worst setup slack 32.9 ps, worst hold slack 10.8 ps
+   PASS: worst setup slack 23.8 ps, worst hold slack 1.6 ps
+   FIGURE full_load_power_mw 64.815
+   FIGURE strip_unit_hold_cells 870
+   FIGURE conv_engine_hold_cells 967
