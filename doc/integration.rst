@@ -11,15 +11,30 @@ below. We give the partition's own figures as well, because flat timing, a
 later ECO and the power grid of the top all reach into it. What the ports
 and registers do is in doc/interface.rst and is not repeated here.
 
-The chip receives the changed design (half-to-even rounding, release 1.0):
-the top's route 8 with the changed partition, route 4 of the partition
-with the rounding ECO. The figures below come from the clean ``make
-signoff`` of commit 60630ed (clean-3 in runs/signoff-4.rst), which judged
-the changed design and then the frozen one (the partition's route 4 alone
-and the top's route 8). The ECO touches only the requantizer of the
-partition, and every figure below is the same for both designs to the
-precision given, unless the text says otherwise. Where a figure comes from
-another run or from a view, the text says which.
+The chip receives release 1.3, commit 978643f, in one of two
+configurations:
+
+* 1.06 GHz: the changed design, that is the frozen top with the changed
+  partition (half-to-even rounding, doc/spec.rst) in all four placements.
+  Sign-off judges it as ``strip_unit_eco`` and ``conv_engine_eco``, and
+  ``make signoff`` builds it. The sections up to the last one describe this
+  configuration.
+* 1.2 GHz: the grade, both levels laid out anew for an 833 ps clock in the
+  same outlines, judged as ``strip_unit_1200`` and ``conv_engine_1200`` and
+  built by ``make signoff-1200``. Its last section gives what differs.
+
+Each of the four sign-off configurations gives SIGNOFF PASS in a run with
+``--record``. None has been run as a release run (``--release``).
+
+The figures of the 1.06 GHz configuration come from two runs recorded in
+runs/mend.rst: mend-1, the ``make signoff`` of commit 60d2c90, which built
+both levels, applied the rounding ECO and wrote the views and hand-off SDCs,
+and mend-3 (commit 33193b8), which judged the changed design on those
+layouts with sign-off, flat timing and the target scripts. The commits from
+60d2c90 to 978643f change no RTL, and their flow changes act on the grade
+alone: mend-4 built the frozen levels' last stages again at 978643f and got
+the same DEF files. Where a figure comes from another run or from a view,
+or no run measured it, the text says so.
 
 Views
 -----
@@ -80,30 +95,31 @@ and keeps their positions along it.
 
 .. include:: pins_strip_unit.rst
 
+
 Clocks
 ------
 
 ``clk`` and ``pclk`` enter on the north edge above the spine, ``clk`` at
 mid-edge, and are buffered inside the block, so the chip drives each with
 one pin load and sees the block's insertion delay. The block's port budgets
-count from the mean arrival of each clock at the block's registers (next
-section), so the chip must clock the NoC's and the APB bridge's registers
-later than the block's clock pin by about that mean, or give the difference
-out of its own budget.
+count from the mean arrival of each clock at the block's registers, so the
+chip must clock the NoC's and the APB bridge's registers later than the
+block's clock pin by about that mean, or give the difference out of its own
+budget.
 
-=========  ==========================  ==========================  ==========================
-Corner     ``clk``, mean at registers  ``clk`` at partition pins   ``pclk``, mean at registers
-=========  ==========================  ==========================  ==========================
-slow       358.2 ps                    140.7 to 172.2 ps           65.8 ps
-typical    265.3 ps                    107.4 to 131.3 ps           48.2 ps
-fast       213.0 ps                    88.4 to 108.2 ps            38.2 ps
-=========  ==========================  ==========================  ==========================
+=========  ==========================  ==========================
+Corner     ``clk``, mean at registers  ``pclk``, mean at registers
+=========  ==========================  ==========================
+slow       363.0 ps                    65.8 ps
+typical    267.2 ps                    48.1 ps
+fast       213.4 ps                    38.1 ps
+=========  ==========================  ==========================
 
-The means are printed by ``make handoff`` in clean-2 (the log beside each
-SDC); clean-3 wrote the same SDCs for both designs. The arrivals at the partitions' ``clk`` pins (early to late, with the
-5% derates) were read in a session with the top's hand-off SDC on route 7,
-whose clock tree cells are those of route 8 (same names, cells and
-places).
+The means are those that ``make handoff`` printed in mend-1 (the log
+beside each SDC), on the flow's extraction; the hand-off SDCs refer their
+budgets to them. Sign-off's timing runs of mend-3, on its own extraction,
+give 366.9, 271.2 and 217.4 ps for ``clk`` and 65.2, 47.8 and 37.9 ps for
+``pclk``, and a clock skew of 55.1 ps across the top's registers.
 
 Clock gating sits at the roots. In the top, ``u_gate_weights``,
 ``u_gate_broadcast`` and ``u_gate_dma`` are placed in the band between the
@@ -115,23 +131,27 @@ of the partition is clocked through it. Its enable is the port
 open.
 
 The partition's timing views carry its insertion delay from ``clk`` to its
-registers as a function of the slew at ``clk``. At the top that slew is
-about 29 ps at the slow corner, 22 ps at the typical and 19 ps at the fast.
+registers as a function of the slew at ``clk``. At the top that slew
+(rising, at the four partitions' ``clk`` pins) is 28.0 to 31.8 ps at the
+slow corner, 21.4 to 25.2 ps at the typical and 18.4 to 22.4 ps at the
+fast, as sign-off's timing runs of mend-3 read it.
 
 =========  =================================  ==============================
 Corner     Insertion at 20 ps of clock slew   Mean of the partition alone
 =========  =================================  ==============================
-slow       187.8 to 217.9 ps                  209.8 ps
-typical    138.5 to 162.2 ps                  152.8 ps
-fast       110.6 to 130.5 ps                  120.9 ps
+slow       183.2 to 218.4 ps                  211.0 ps
+typical    134.4 to 162.4 ps                  153.6 ps
+fast       107.1 to 130.6 ps                  121.7 ps
 =========  =================================  ==============================
 
 The insertion is the rising edge's ``min_clock_tree_path`` to
-``max_clock_tree_path`` of ``strip_unit_<corner>.lib``, and the mean is that
-of the partition's own hand-off session. The changed partition's views give
-the same insertion within 0.02 ps. The top's tree builder reads the
-slow view and balances the partition's registers against its own, which
-is why the partition pins are clocked about 200 ps before the top's mean.
+``max_clock_tree_path`` of the changed partition's
+``strip_unit_<corner>.lib`` (the views that mend-3 judged), and the mean is
+that of the partition's own hand-off session in mend-1. The top's tree
+builder reads the slow view and balances the partition's registers against
+its own, so the partitions' ``clk`` pins are clocked about one partition
+insertion before the top's mean. The arrival at those pins was not measured
+on these layouts.
 
 Timing constraints
 ------------------
@@ -163,19 +183,18 @@ matches nothing, and on a copy without the setup budget of
 ===============  =========  ===============  ===============  ===============  ======
 Level            Mode       Slow (ps)        Typical (ps)     Fast (ps)        Slacks
 ===============  =========  ===============  ===============  ===============  ======
-``strip_unit``   ``func``   +31.9, +31.9     +173.2, +21.4    +215.3, +12.6    2,568
-``strip_unit``   ``shift``  +5,633.7, +31.9  +5,737.8, +21.4  +5,796.4, +12.6  2,568
-``conv_engine``  ``func``   +83.0, +17.0     +182.9, +15.7    +231.8, +10.6    2,746
-``conv_engine``  ``shift``  +636.5, +17.0    +745.8, +15.7    +802.2, +10.6    2,740
+``strip_unit``   ``func``   +29.5, +27.8     +179.7, +20.3    +215.9, +12.5    2,568
+``strip_unit``   ``shift``  +5,634.0, +27.8  +5,737.9, +20.3  +5,796.2, +12.5  2,568
+``conv_engine``  ``func``   +54.6, +33.0     +168.5, +19.8    +222.1, +11.0    2,754
+``conv_engine``  ``shift``  +607.3, +33.0    +724.4, +19.8    +787.5, +11.0    2,748
 ===============  =========  ===============  ===============  ===============  ======
 
 Each cell gives the worst setup and hold slack, the same with both files,
-and the last column counts the slacks that were compared. The changed
-design's files (``make views-eco`` in clean-3) gave the same slacks to the
-tenth of a picosecond and the same counts, with 0 slacks different.
-
-These are slacks on the flow's own extraction, which differs a little from
-sign-off's (+37.1 ps of setup in the partition and +80.5 ps in the top).
+and the last column counts the slacks that were compared, with 0 that
+differ. These are the changed design's files (``make views-eco`` in
+mend-1), on the flow's own extraction, which differs from sign-off's:
+sign-off gives the changed partition +44.1 ps of setup and +10.9 ps of hold
+and the top +59.5 ps and +10.8 ps (mend-3).
 
 Note that the kit's clock gates give their falling arc a condition that is
 true whenever ``scan_en`` holds the gate open, and OpenSTA then drops the
@@ -215,32 +234,31 @@ every port but ``clk_en``  0 to 566 ps, in and out    0 to 4.0 ns, in and out
 ``clk_en``                 0 to 360 ps, in            0 to 4.0 ns, in
 =========================  =========================  ==========================
 
-Every port but ``clk_en`` has a register at the pin, and the top's partner
-register sits within 25 um of it (22.1 um at most in the placed top).
-``rst_n`` has no partner, because it comes from the core's reset
-synchronizer. The
-top takes 60% of the period, which must cover its own clock skew against
-the partition's mean and the wire, and the partition keeps 40% for the path
-from the pin to its register and the hold buffers there. The minimum of 0
-takes the top's partner registers to be clocked at the partition's mean
-arrival. A partner that launches earlier, or captures later, than that
-eats into the partition's hold margin.
+Every port but ``clk_en`` has a register at the pin, and for every port but
+``rst_n`` the top's partner register sits within 25 um of it. The distance
+was not measured on the 1.06 GHz top of release 1.3; the grade's top, whose
+partitions stand at the same points, has its partners 22.5 um away at most
+(floorplan check in mend-4). ``rst_n`` has no partner, because it comes from
+the core's reset synchronizer. The top takes 60% of the period, which must
+cover its own clock skew against the partition's mean and the wire, and the
+partition keeps 40% for the path from the pin to its register and the hold
+buffers there. The minimum of 0 takes the top's partner registers to be
+clocked at the partition's mean arrival. A partner that launches earlier, or
+captures later, than that eats into the partition's hold margin.
 
 ``clk_en`` ends on the root gate, which is clocked about one insertion
 delay before the registers. From the mean that leaves about 600 ps (943 ps
 less 250 ps of insertion, 60 ps of gate setup and 28 ps of uncertainty),
-and the top takes 60% of it. The routed partition keeps 216.7 ps of setup
-on ``clk_en`` at the slow corner. Against the other budgets it keeps at least
-89.2 ps of setup (into ``out_data[3]``) and 13.6 ps of hold (from
-``cfg_layers[1]``, fast corner) at its ports. These slacks come from the
-writing session of ``make handoff``.
+and the top takes 60% of it. The routed partition keeps 217.0 ps of setup
+on ``clk_en`` at the slow corner. Against the other budgets it keeps at
+least 97.8 ps of setup (into ``out_data[16]``) and 13.7 ps of hold (from
+``cfg_height[6]``, fast corner) at its ports. These slacks are those of the
+changed partition's hand-off session in mend-1.
 
-Flat timing of both levels with extracted parasitics meets in both modes
-at the slow and fast corners. With the changed partition (clean-3,
-``make flat-timing-eco``, runs/eco-rounding.rst): +37.1 ps of setup and
-+10.8 ps of hold, and +39.3 ps and +17.4 ps on the paths across partition
-pins. The frozen design gave +37.1, +10.8, +39.2 and +17.4 ps (clean-2,
-runs/flat-3.rst).
+Flat timing of both levels with extracted parasitics meets in both modes at
+the slow and fast corners (``make flat-timing-eco`` in mend-3): +32.9 ps of
+setup and +10.8 ps of hold, and +32.9 ps and +32.1 ps on the paths across
+partition pins.
 
 Power
 -----
@@ -267,17 +285,18 @@ grid that changes the lattice must rewrite that file
 
 The specification allows 3% of static drop per rail. The drops of the two
 levels add, so the budget is split between them. Sign-off judges the drop
-at the typical corner (0.7 V) with the workload's power: 95.3 mW in each
-partition and 457.7 mW for the whole block.
+at the typical corner (0.7 V) with the workload's power: 95.6 mW in each
+partition and 458.8 mW for the whole block (mend-3).
 
 =============  ==============  ==============  ==============
 Level          Budget          VDD             VSS
 =============  ==============  ==============  ==============
 strip_unit     1.0% (7 mV)     0.77%           0.65%
-conv_engine    2.0% (14 mV)    1.11%           1.00%
-Sum            3%              1.88%           1.65%
+conv_engine    2.0% (14 mV)    1.19%           1.13%
+Sum            3%              1.96%           1.78%
 =============  ==============  ==============  ==============
 
+The levels' figures are sign-off's in mend-3, and the sum is theirs added.
 The 3% is counted from the bumps. The drop in the package and the chip's
 own grid above the bumps is not part of it.
 
@@ -295,6 +314,7 @@ most 12 um) and holds no cells. A partition may be placed R0 or MY only,
 at a height that is a whole number of 0.192 um, so that its M4 and M6 pins
 sit on the top's tracks.
 
+
 Scan and test
 -------------
 
@@ -311,14 +331,16 @@ Level            Chains    Clock     Flops                                    Le
 ===============  ========  ========  =======================================  ================
 ``conv_engine``  0 to 15   ``clk``   chain ``4p + q`` is partition ``p``'s     1,798 to 1,799
                                      chain ``q``
-``conv_engine``  16 to 19  ``clk``   the top's own                            1,968 to 1,972
+``conv_engine``  16 to 19  ``clk``   the top's own                            1,974 to 1,978
 ``conv_engine``  20        ``pclk``  the top's own                            152
 ``strip_unit``   0 to 3    ``clk``   the partition's                          1,798 to 1,799
 ===============  ========  ========  =======================================  ================
 
 The chain lengths are those that stitching wrote beside each netlist
-(``scan_chains.txt``), and ``make scan-shift`` shifts a pattern through
-every chain of the routed netlists (doc/verification.rst).
+(``scan_chains.txt``), the same in both configurations, and
+``make scan-shift`` shifts a pattern through every chain of the routed
+netlists (doc/verification.rst; all 4 and all 21 chains in mend-3 and
+mend-4).
 
 Resets
 ------
@@ -338,45 +360,47 @@ the same edge, three edges after ``rst_n`` rises, however short the pulse.
 The top holds every ``clk_en`` high during reset and for four cycles after
 it, so that every partition register sees the reset clocked.
 
+
 Known weak points
 -----------------
 
-* Hold at the top's fast corner is 8.7 ps, on the input ``scan_in[16]``
-  into the first register of its chain. The budget takes an input to change
-  no earlier than the block's mean clock arrival, so a tester or NoC
-  register clocked ahead of it eats into that margin.
+* Hold at the top's fast corner is 10.8 ps, from the input
+  ``s_apb_pwdata[15]`` into ``u_apb_regs.out_address[10]`` (sign-off in
+  mend-3). The budget takes an input to change no earlier than the mean
+  arrival of ``pclk`` at the block's registers, so an APB bridge register
+  clocked ahead of that eats into the margin.
 * Flat timing runs the router's timer without its term for gate inputs
-  that switch together, because sign-off's timer has none
-  (runs/flat-3.rst). With that term, a partition's accumulator loop keeps
-  10.2 ps of setup instead of 65.2 ps.
+  that switch together, because sign-off's timer has none. What that term
+  would take from the slacks was not measured on these layouts.
 * The memories have no layout in the kit. Their cells are empty in the
   GDS, and power and drop rest on their Liberty power plus the
   specification's figures.
 * Antennas are not judged, because the kit has no antenna rules.
 * The hand-off SDC names one reference register for all corners, while
   sign-off times one corner a session and picks the register nearest that
-  corner's mean. In such sessions on the flow's extraction of routes 4
-  and 7 the port slacks moved by up to 0.2 ps in the partition and 1.5 ps
-  at the top. The file was not timed on sign-off's own extraction.
+  corner's mean. How far the port slacks move between the two was not
+  measured on these layouts, and the file was not timed on sign-off's own
+  extraction.
 
 The 1.2 GHz grade
 -----------------
 
 The grade is a second implementation of the shipped function (half-to-even
-rounding) for a faster bin of the same slot: ``clk`` at 833 ps (1.2 GHz) at
-the same slow corner, with the same 28 ps setup and 8 ps hold uncertainty,
-5% derates and 10% on the memories. It is synthesized from the same patched
-copy of the sources as release 1.0 and laid out anew at both levels, in the
-same outlines. 1.06 GHz (release 1.0) stays the product that ships today,
-and nothing above changes with the grade. Everything that is not named here
-is as above.
+rounding) for a faster bin of the same slot: ``clk`` at 833 ps (1.2 GHz)
+at the same slow corner, with the same 28 ps setup and 8 ps hold
+uncertainty, 5% derates and 10% on the memories. It is synthesized from the
+same patched copy of the sources as the 1.06 GHz configuration and laid out
+anew at both levels, in the same outlines. Everything that is not named
+here is as above.
 
-Status: both levels of the grade give SIGNOFF PASS, and flat timing and
-every target script pass on its netlists (grade-5 in runs/grade-1200.rst,
-``make signoff-1200`` at commit 41f4b40). Release 1.1 is commit 6130aad,
-whose release runs of both grade configurations from a clean checkout
-(rel-1.1) gave the same verdicts and figures; the chip takes the grade's
-views from a build of that commit.
+Status: both levels give SIGNOFF PASS in runs with ``--record``, the
+partition in mend-2 (commit 548a494) and the top in mend-4 (commit
+978643f, with mend-2's partition). Flat timing and every target script
+pass on its netlists in mend-4, except the floorplan check's utilization of
+the partition: 48.5% of the placeable rows against the starting 54%, a row
+of the pending list (README). The figures below come from these two runs,
+and the views and hand-off SDCs of both levels from ``make views-1200`` in
+mend-4.
 
 Views
 ~~~~~
@@ -386,10 +410,10 @@ Views
 ``<level>_1200``). The top's views include the grade's partition in all
 four placements.
 
-The top's abstract has release 1.0's outline, pins, pin shapes and pin
-order (``make abstract-check-1200``, which compares the two abstracts and
-fails on any moved pin), so the pin tables above serve the grade. The
-grade's partition also kept every pin of 1.0's partition where it was.
+The top's abstract has the 1.06 GHz top's outline, pins, pin shapes and
+pin order (``make abstract-check-1200``, which compares the two abstracts
+and fails on any moved pin; 0 moved in mend-4), so the pin tables above
+serve the grade.
 
 Clocks
 ~~~~~~
@@ -397,33 +421,40 @@ Clocks
 =========  ============================  ==============================  ============================
 Corner     ``clk``, mean at registers    ``pclk``, mean at registers     ``clk``, partition alone
 =========  ============================  ==============================  ============================
-slow       378.0 ps (1.0: 358.2)         66.3 ps (65.8)                  208.7 ps (209.8)
-typical    281.6 ps (265.3)              48.0 ps (48.2)                  152.0 ps (152.8)
-fast       227.6 ps (213.0)              37.6 ps (38.2)                  120.2 ps (120.9)
+slow       425.0 ps                      68.1 ps                         244.6 ps
+typical    310.6 ps                      49.6 ps                         178.3 ps
+fast       246.2 ps                      39.1 ps                         141.3 ps
 =========  ============================  ==============================  ============================
 
-The means are those that ``make views-1200`` printed in grade-5. The chip
-must clock the NoC's registers about 20 ps later against the block's
-``clk`` pin than for release 1.0, or give that out of its own budget.
+The means are those that ``make views-1200`` printed in mend-4. The chip
+must clock the NoC's registers about 62 ps later against the block's
+``clk`` pin than for the 1.06 GHz configuration, or give that out of its
+own budget. Sign-off's timing runs give the top 428.1, 314.3 and 250.2 ps
+for ``clk`` (mend-4) and the partition alone 244.2, 178.2 and 141.5 ps
+(mend-2).
+
+The partition's registers are clocked through 959 of the kit's clock gates
+(``ICGx1``), into which synthesis turned the hold multiplexers of its
+register banks, behind the root gate ``u_clock_gate``. Their test enables
+are on ``scan_en``, so they are open while the chains shift, and ``clk_en``
+still stops the whole partition. The top keeps the gates of its RTL alone.
+Through the gates the partition's insertion at 20 ps of clock slew spans
+183.7 to 260.1 ps at the slow corner, 134.1 to 191.6 ps at the typical and
+106.0 to 153.1 ps at the fast (``strip_unit_<corner>.lib`` of mend-4).
 
 The top's tree is evened out once the memories hang on it and before any
-hold repair (``clock_balance_skew`` in the grade's settings). In grade-5
-the tree step estimated 74.8 ps of skew before that round and 66.8 ps
-after it, with insertion from 165.4 ps (the partitions' ``clk`` pins, ahead
-of the partitions' own insertion) to 411.5 ps, and sign-off measured
-71.2 ps of clock skew at the top (release 1.0: 91.1 ps). The top holds
-3,973 delay cells (``HB*``) against 2,328 in release 1.0; hold repair placed
-3,612 of them against 2,166. The balancing did not bring the hold cells
-down (runs/grade-1200.rst).
+hold repair (``clock_balance_skew`` in the grade's settings). Sign-off
+measured 55.7 ps of clock skew at the top in mend-4, not the 25 ps that the
+balancing round aims for.
 
 Budgets
 ~~~~~~~
 
-The top's port budgets are those of release 1.0 in time (AXI and the
-``clk`` scan ports 470 ps, APB 2.0 ns on ``pclk``, scan shift at 10 ns),
-so that the chip's side of every port is unchanged. The resets, the
+The top's port budgets are the 1.06 GHz configuration's in time (AXI and
+the ``clk`` scan ports 470 ps, APB 2.0 ns on ``pclk``, scan shift at
+10 ns), so that the chip's side of every port is unchanged. The resets, the
 crossings between ``clk`` and ``pclk`` and the descriptor paths are bounded
-by one core period, now 833 ps.
+by one core period, here 833 ps.
 
 =========================  =========================  ==========================
 Partition ports            ``func``                   ``shift``
@@ -433,33 +464,20 @@ registered ports           0 to 500 ps, in and out    0 to 4.0 ns, in and out
 ``clk_en``                 0 to 300 ps, in            0 to 4.0 ns, in
 =========================  =========================  ==========================
 
-The registered ports keep 60% of the period for the top, as in release
-1.0. ``clk_en`` keeps 60% of what is left after the root gate's early
-clock (as above, with 833 ps). The scan ports have no partner register at
-the top: they cross the spine straight to the top's scan ports, and the
-starting report (runs/grade-1200.rst) showed that the top needs 640 ps
-for that wire and its 470 ps port budget, so the partition ends and starts
-each chain on the register nearest its scan pin.
+The registered ports keep 60% of the period for the top. ``clk_en`` keeps
+60% of what is left after the root gate's early clock (as above, with
+833 ps). The scan ports have no partner register at the top: they cross
+the spine straight to the top's scan ports, which keep their 470 ps budget,
+and the wire across the spine needs the 640 ps (runs/grade-1200.rst), so
+the partition ends and starts each chain on the register nearest its scan
+pin.
 
 At the top the partner registers beside the partition pins keep the
-floorplan of release 1.0 (within 25 um of their pins, 22.0 um at most in
-the grade) and take the top's 500 ps of each partition port. The weight
-broadcast keeps its stages and so its latency in cycles: the address
-reaches each lane's operand register within the same six cycles, now of
-833 ps. In the released layout timed at 833 ps (starting report) its
-stages already met: the read registers +50.2 ps, the macro read +81.2 ps,
-the copy +104.8 ps, the issue +149.9 ps, and the lanes' group and operand
-registers in the partition +187.7 ps and +309.4 ps, so they needed no
-gain.
-
-What each class had to gain, from the starting report: the partition's
-product register 73 ps, output transform 66 ps, input transform 48 ps,
-accumulator loop 48 ps and scan ports 96 ps; the top's AXI class 29 ps and
-scan ports 73 ps. Synthesis under the grade's constraints and the flow's
-sizing, buffering and Vt repair (SLVT from 2.87% to 9.19% of the
-partition's cells) closed the inner classes; the scan ports closed with
-the 640 ps budget and the chain ends above. Useful skew, placement regions
-and the partition's floorplan were not changed.
+floorplan of the 1.06 GHz top (within 25 um of their pins, 22.5 um at most,
+floorplan check in mend-4) and take the top's 500 ps of each partition
+port. The weight broadcast keeps its stages and so its latency in cycles:
+the address reaches each lane's operand register within the same six
+cycles, here of 833 ps.
 
 Timing
 ~~~~~~
@@ -467,107 +485,65 @@ Timing
 =========================  ================  =================  ================
 Figure (ps)                strip_unit_1200   conv_engine_1200   flat, both
 =========================  ================  =================  ================
-setup, slow (sign-off)     +11.3             +8.8               +21.7
-hold, fast (sign-off)      +5.6              +10.5              +10.5
-paths across partition     n/a               n/a                +24.7, +14.3
+setup, slow (sign-off)     +4.3              +37.4              +23.8
+hold, fast (sign-off)      +6.9              +6.8               +1.6
+paths across partition     n/a               n/a                +43.3, +9.8
 pins (setup, hold)
 =========================  ================  =================  ================
 
-The first two rows are sign-off's slacks on its own extraction and the
-flat timing of ``make flat-timing-1200``, all in grade-5. The hand-off SDCs
-of the grade, read back as above, gave these slacks on the flow's
-extraction
-(worst setup and hold; all compared slacks equal):
+The first two columns are sign-off's slacks on its own extraction (mend-2
+and mend-4), and the last is ``make flat-timing-1200`` in mend-4. The
+thinnest paths: in the partition, setup from ``scan_in[0]`` into a product
+register's scan input and hold from ``scan_in[3]`` into the head of its
+chain, whose delay is built from SLVT buffers on the routed database; at
+the top, setup from ``m_axi_wready`` into the write-data skid buffer and
+hold on a scan link between two entries of the AXI master's output FIFOs;
+in flat timing, setup into ``m_axi_wdata[76]`` and hold from
+``m_axi_rdata`` into ``u_axi_master.r_data[98]``. The hand-off SDCs of the
+grade, read back as above, gave these slacks on the flow's extraction
+(worst setup and hold; all compared slacks equal, mend-4):
 
 ======================  =========  ===============  ===============  ===============  ======
 Level                   Mode       Slow (ps)        Typical (ps)     Fast (ps)        Slacks
 ======================  =========  ===============  ===============  ===============  ======
-``strip_unit_1200``     ``func``   +9.9, +23.6      +58.6, +13.8     +86.2, +5.6      2,568
-``strip_unit_1200``     ``shift``  +5,633.7, +23.6  +5,737.9, +13.8  +5,796.8, +5.6   2,568
-``conv_engine_1200``    ``func``   +5.8, +30.8      +107.9, +19.3    +155.0, +10.9    2,754
-``conv_engine_1200``    ``shift``  +502.8, +30.8    +617.2, +19.3    +679.4, +10.9    2,748
+``strip_unit_1200``     ``func``   +4.2, +19.7      +51.0, +10.8     +75.0, +7.7      2,568
+``strip_unit_1200``     ``shift``  +5,593.6, +19.7  +5,708.7, +10.8  +5,773.1, +7.7   2,568
+``conv_engine_1200``    ``func``   +33.4, +6.1      +116.4, +12.4    +155.2, +10.4    2,751
+``conv_engine_1200``    ``shift``  +526.1, +6.1     +633.9, +12.4    +690.3, +10.4    2,745
 ======================  =========  ===============  ===============  ===============  ======
 
-Setup margins are a tenth of release 1.0's: the grade closes 833 ps with
-about 10 ps to spare at each level. The partition's thinnest hold is
-5.6 ps at the fast corner, and flat timing, where hold inside a partition
-reads a few picoseconds worse than alone, kept 10.5 ps.
+The grade closes 833 ps with 4.3 ps of setup to spare in the partition, and
+flat timing keeps 1.6 ps of hold at the AXI read data.
 
 Power, drop and cells
 ~~~~~~~~~~~~~~~~~~~~~
 
-=====================================  ==================  ==================
-Figure                                 Grade (grade-5)     Release 1.0
-=====================================  ==================  ==================
-workload power, partition (TT)         108.1 mW            95.3 mW
-workload power, block (TT)             519.0 mW            457.7 mW
-idle standard-cell power               5.51% of full load  4.79%
-drop, partition VDD / VSS              0.87% / 0.73%       0.77% / 0.65%
-drop, top VDD / VSS                    1.28% / 1.12%       1.11% / 1.00%
-drop, both levels VDD / VSS (3%)       2.15% / 1.85%       1.88% / 1.65%
-SLVT share, partition / top (28%)      9.19% / 7.34%       2.87% / 4.33%
-standard-cell area, partition / top    5,815 / 4,858 um2   5,733 / 4,774 um2
-=====================================  ==================  ==================
+=======================================  ==================  ==================
+Figure                                   Grade               1.06 GHz
+=======================================  ==================  ==================
+workload power, partition (TT)           101.5 mW            95.6 mW
+workload power, block (TT)               492.2 mW            458.8 mW
+standard-cell power at full load         72.173 mW           87.750 mW
+idle standard-cell power                 6.74% of full load  4.99%
+drop, partition VDD / VSS                0.87% / 0.73%       0.77% / 0.65%
+drop, top VDD / VSS                      1.21% / 1.48%       1.19% / 1.13%
+drop, both levels VDD / VSS (3%)         2.08% / 2.22%       1.96% / 1.78%
+SLVT share, partition / top (28%)        4.66% / 6.65%       7.37% / 4.61%
+placed cells, partition / top            30,045 / 25,822     38,104 / 27,976
+standard-cell area, partition / top      5,244 / 4,689 um2   5,726 / 4,812 um2
+hold-repair cells, partition / top       870 / 967           not counted
+=======================================  ==================  ==================
+
+The grade's column comes from mend-4 and, for the partition's sign-off
+figures, mend-2; the 1.06 GHz column from mend-3. Workload power, drop,
+cells and area are sign-off's. Standard-cell power at full load and its
+idle share come from the idle-power script with the bench at each
+configuration's own period; with the bench at 943 ps the grade draws
+64.815 mW (mend-4). Hold-repair cells are counted by ``make
+hold-cells-1200``, which no run made for the 1.06 GHz configuration.
 
 Power and drop grow with the clock: the memories' power is scaled by
 943/833 in the grade's limits (3.40, 5.66 and 1.70 mW), and most of the
-block's power is theirs. The supply feed points are those of release 1.0's
+block's power is theirs. The supply feed points are those of the 1.06 GHz
 grid, written again from the grade's routed supply pins
 (``signoff/*_1200.sources.toml``).
-
-Release 1.2: what changed against 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 is the same grade recovered for power and area: the same
-function, clock, corners, outlines, pins, pin order and port budgets, so
-the chip integrates it as it would release 1.1, with the clock means
-below. Release 1.2 is commit 917c860, whose release runs of both grade
-configurations (rel-1.2b) gave SIGNOFF PASS with the lock and record
-compared, and the chip takes the grade's views from a build of that
-commit. The partition's figures here are from rec-2, a clean build of
-commit ce2b1da, and the top's from rec-3 and rec-4 (commits 7efa98a and
-c8faca9, the same layout), all in runs/recovery-1200.rst.
-
-Clock gates. Synthesis turns the hold multiplexers of the partition's
-register banks into 959 of the kit's gates (ICGx1) behind the root gate
-``u_clock_gate``. Their test enables are on ``scan_en``, so they are open
-while the chains shift, and ``clk_en`` still stops the whole partition. The
-top keeps the gates of its RTL alone.
-
-Clocks. The partition's registers are reached later through the gates, so
-the chip sees the partition's own insertion and the top's mean arrival
-move:
-
-=========  ============================  ==============================
-Corner     ``clk``, partition alone      ``clk``, top (sign-off mean)
-=========  ============================  ==============================
-slow       235.1 ps (1.1: 208.4)         379.0 ps (1.1: 381.1)
-typical    171.3 ps (152.1)              284.5 ps
-fast       135.9 ps (120.5)              231.6 ps
-=========  ============================  ==============================
-
-The partition's means are the mean latencies of its 7,195 registers in
-sign-off's functional timing runs (rec-2's layout, and grade-5's for 1.1).
-The top's are sign-off's mean arrivals at its own registers (rec-3), 2.1 ps
-earlier at SS than in release 1.1, so the NoC's registers keep the clocking
-that they had against the block's ``clk`` pin for 1.1. The top's clock skew
-at sign-off is 73.3 ps (1.1: 71.2 ps).
-
-Timing views. The partition's views are written as before, each corner in
-a session of its own, from its functional SDC. The top's hand-off SDCs of
-both modes read back alone with no slack different.
-
-Timing. Partition setup +9.5 ps and hold +2.0 ps, top +28.7 ps and +6.7 ps,
-flat +14.2 ps and +6.8 ps, in both modes at SS and FF. The partition's
-thinnest hold is the scan input of a chain's head, whose delay is built
-from SLVT buffers on the routed database.
-
-Power and drop. The engine's standard cells draw 71.5 mW at full load (bench
-at 833 ps; 1.1: 99.3 mW) and 6.80% of that idle. With macros, sign-off's
-workload power is 101.3 mW a partition (108.1) and 491.6 mW for the block
-(519.0). The drop is 0.87% / 0.73% in the partition, 1.17% / 1.04% at the
-top and 2.04% / 1.78% summed (VDD / VSS), against 1.0%, 2.0% and 3%.
-
-Cells. 29,858 and 26,110 placed cells (39,362 and 28,752) on 5,235 and
-4,688 um2 (5,815 and 4,858), with 802 and 1,095 cells from hold repair
-(1,894 and 3,612).

@@ -69,11 +69,13 @@ saturation, so a negative tie goes to the even integer too and ReLU then
 gives 0. A value one LSB of ``s`` above or below a tie is not a tie and
 rounds to the nearer integer.
 
-The frozen design (the RTL frozen at e2f928a, which the signed-off database
-implements) rounds half up, ``q = floor((s + 2^(n-1)) / 2^n)``. This rule is
-replaced by the late change. The two rules give a different ``q`` at every
-tie with ``k`` even, where half up gives ``k + 1``, and the same ``q`` for
-every other ``s``. After ReLU and saturation the output differs only for
+The frozen design, the RTL in ``rtl/`` without the late change, rounds half
+up, ``q = floor((s + 2^(n-1)) / 2^n)``. This rule is replaced by the late
+change: the signed-off databases of release 1.3, in both configurations,
+implement the RTL of commit 978643f (unchanged since 60d2c90) with the late
+change applied, and round half to even. The two rules give a different
+``q`` at every tie with ``k`` even, where half up gives ``k + 1``, and the
+same ``q`` for every other ``s``. After ReLU and saturation the output differs only for
 ``k`` even and ``0 <= k <= 126``.
 
 =======  ==  =========  ===============  ============  ===================
@@ -430,13 +432,12 @@ Top outline              ~370 x 226    1.6:1, spine and four partitions
 =======================  ============  ====================================
 
 The floorplan, the power grid and the IR budget are derived in
-doc/floorplan.rst. The RTL is frozen at commit e2f928a, and with it the
-outlines. One change came later, at 5a5b3d0: the partition's assertions
-wait for eight cycles of reset before they arm, because gate-level runs of
-the top from a random start failed on them (simulation code only, the
-netlist is unchanged). The partition's core is 149.256 x 120.960 um (die 153.576 x
-125.280 um), which puts its synthesized scan netlist at 54% of the placeable
-rows. The top's die is 424.440 x 265.680 um (1.598:1), set by the partition,
+doc/floorplan.rst. The outlines were fixed when the RTL was frozen and
+have not changed since. The signed-off databases of release 1.3 implement
+the RTL of commit 978643f with the late change (see Rounding) in these
+outlines. The partition's core is 149.256 x 120.960 um (die 153.576 x
+125.280 um), which puts the 1.06 GHz partition's synthesized scan netlist
+at 54% of the placeable rows. The top's die is 424.440 x 265.680 um (1.598:1), set by the partition,
 the 113 um spine and the channel between partitions. Later RTL changes need
 a reason from a report, a review or a failing test.
 
