@@ -684,3 +684,14 @@ of targets, open items and weak points, is kept in history.rst.
      - 0
      - 4,689
      - mend.rst
+   * - ci-1.3
+     - 978643f
+     - strip_unit (placement), both designs (bench)
+     - ``.ci/run`` on a clean clone with an empty HOME, 46 min on four cores beside a sign-off run: bench, coverage and mutants of both designs, the partition's placement with its equivalence and floorplan check (53.8% of the placeable rows, 0 missed); passed. Its placement DEF is the same file as mend-1's.
+     - +31.2 (placement estimate)
+     - 0
+     - -5.1 (before hold repair)
+     - n/a
+     - n/a
+     - 5,503 (placed)
+     - mend.rst

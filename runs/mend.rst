@@ -104,6 +104,15 @@ which the changed partition's frozen check now lists (290b1b4).
      - the grade's top rebuilt with the ECO's output margin, ``signoff run signoff/conv_engine_1200.toml --record``, targets, views, power at 943 ps and hold cells
      - ``conv_engine_1200`` SIGNOFF PASS (29 checks). Flat timing +23.8/+1.6 ps, power at full load 72.173 mW with the bench at 833 ps and 64.815 mW at 943 ps, idle 6.74%, hold-repair cells 870 and 967, every target script passes but the partition's utilization (48.5%, pending).
 
+The partition's floorplan check ran in ci-1.3, ``.ci/run`` on a clean
+clone of 978643f with an empty HOME (46 min on four cores, beside mend-4's
+runs), which places the partition and checks its placement: 53.8% of the
+placeable rows against 54% +- 1, every other item met, 0 missed. Its
+``5_dpl.def`` has the same SHA-1 as the one under mend-1's layouts. No run
+of mend-1 to mend-4 made the top's floorplan check of the 1.06 GHz
+configuration; the grade's top passed it in mend-4 (channel 10.46 um,
+partner registers 22.5 um from their pins at most).
+
 The frozen top of release 1.0 was not run again with ``--record`` after
 mend-1, so its last verdict is mend-1's FAIL on the record check, whose
 figures are those of the design before the mends. Its other 29 checks pass.

@@ -28,7 +28,7 @@ design on mend-1's layouts).
 | Cycles per tile | at most 256 | 256 (bench `test=workload`) | mend-3 |
 | Late change | at most 3% of instances, frozen parts unchanged | 0.29% (110 added, 2 removed), 0 moved, 0 changes to outline, pins, placement, clock tree or top | mend-3 |
 | Lanes, cells of partition and top | 8 to 32 lanes, 26,000 and 15,000 cells planned | 16 lanes, 34,388 and 19,440 cells synthesized, 38,104 and 27,976 placed | mend-3 |
-| Partition utilization, channels | 54%, at most 12 um | floorplan check: 0 missed | mend-1 |
+| Partition utilization, channels | 54%, at most 12 um | partition 53.8% of placeable rows, floorplan check 0 missed (its placement is byte for byte mend-1's); channel 10.46 um between the partitions' placements. The 1.06 GHz top's floorplan check was not run on release 1.3 | ci-1.3 |
 | Outlines | fixed at RTL freeze | partition 153.576 x 125.280 um, top 424.440 x 265.680 um | mend-3 |
 | SLVT share of cells | at most 28% | 7.37% partition, 4.61% top | mend-3 |
 | Idle standard-cell power | at most 15% of full load | 4.99% (4.378 of 87.750 mW at TT) | mend-3 |
@@ -36,30 +36,30 @@ design on mend-1's layouts).
 | Scan shift, reset check | every chain, no unknown control output | 4 and 21 chains shift, no unknown control output | mend-3 |
 | DRC, LVS, routing, hand-off SDC | sign-off, SDC stands alone | pass at both levels (no antenna rules in the kit), SDC read back alone with 0 slacks differing | mend-1, mend-3 |
 
-The 1.2 GHz grade (833 ps) keeps release 1.0's outlines, pins and port
-budgets. Its partition's figures are those of mend-2 (commit 548a494), and
+The 1.2 GHz grade (833 ps) keeps the 1.06 GHz configuration's outlines, pins
+and port budgets. Its partition's figures are those of mend-2 (commit 548a494), and
 its top's, the flat timing's and the targets' those of mend-4 (commit
 978643f, on mend-2's partition).
 
-| Target | Limit | 1.2 GHz grade, release 1.3 | Release 1.2 |
+| Target | Limit | 1.2 GHz grade, release 1.3 | Run |
 |---|---|---|---|
-| Partition, extracted | setup and hold >= 0 | setup +4.3 ps, hold +6.9 ps | +9.5, +2.0 ps |
-| Top, extracted | setup and hold >= 0 | setup +37.4 ps, hold +6.8 ps | +28.7, +6.7 ps |
-| Flat timing across both levels | setup and hold >= 0 | setup +23.8 ps, hold +1.6 ps | +14.2, +6.8 ps |
-| Cycles per tile | at most 256 | 256 | 256 |
-| Standard-cell power at full load (TT, bench at 833 ps) | 10% under 1.1's 99.250 mW | 72.173 mW (-27.3%) | 71.484 mW |
-| The same with the bench at 943 ps | at most 80.2 mW | 64.815 mW | 64.349 mW |
-| Idle standard-cell power | at most 15% of full load | 6.74% | 6.80% |
-| Hold-repair cells, partition / top | at most 950 / 1,200 | 870 / 967 | 802 / 1,095 |
-| Placed cells, partition / top | at most 1.1's 39,362 / 28,752 | 30,045 / 25,822 | 29,858 / 26,110 |
-| Cell area, partition / top | at most 1.1's 5,815 / 4,858 um2 | 5,244 / 4,689 um2 | 5,235 / 4,688 um2 |
-| SLVT share of cells | at most 28% | 4.66% partition, 6.65% top | 4.72%, 7.02% |
-| Static IR drop, partition / top | 1.0% / 2.0% | 0.87% / 1.48% (worst rail) | 0.87% / 1.17% |
-| Static IR drop, both levels | 3% per rail | VDD 2.08%, VSS 2.22% | 2.04%, 1.78% |
-| Scan shift, reset check | every chain, no unknown control output | 4 and 21 chains shift, no unknown control output | the same |
-| Top's outline, pins, pin order | those of 1.0 | equal | equal |
-| Floorplan check | 0 missed | 1 missed: partition utilization 48.5% against the starting 54% | 1 missed (48.4%) |
-| Top's clock skew | even tree before hold repair | 55.7 ps | 73.3 ps |
+| Partition, extracted | setup and hold >= 0 | setup +4.3 ps, hold +6.9 ps | mend-2 |
+| Top, extracted | setup and hold >= 0 | setup +37.4 ps, hold +6.8 ps | mend-4 |
+| Flat timing across both levels | setup and hold >= 0 | setup +23.8 ps, hold +1.6 ps | mend-4 |
+| Cycles per tile | at most 256 | 256 | mend-4 |
+| Standard-cell power at full load (TT, bench at 833 ps) | 10% under 1.1's 99.250 mW | 72.173 mW (-27.3%) | mend-4 |
+| The same with the bench at 943 ps | at most 80.2 mW | 64.815 mW | mend-4 |
+| Idle standard-cell power | at most 15% of full load | 6.74% | mend-4 |
+| Hold-repair cells, partition / top | at most 950 / 1,200 | 870 / 967 | mend-4 |
+| Placed cells, partition / top | at most 1.1's 39,362 / 28,752 | 30,045 / 25,822 | mend-2, mend-4 |
+| Cell area, partition / top | at most 1.1's 5,815 / 4,858 um2 | 5,244 / 4,689 um2 | mend-2, mend-4 |
+| SLVT share of cells | at most 28% | 4.66% partition, 6.65% top | mend-4 |
+| Static IR drop, partition / top | 1.0% / 2.0% | 0.87% / 1.48% (worst rail) | mend-2, mend-4 |
+| Static IR drop, both levels | 3% per rail | VDD 2.08%, VSS 2.22% | mend-4 |
+| Scan shift, reset check | every chain, no unknown control output | 4 and 21 chains shift, no unknown control output | mend-4 |
+| Top's outline, pins, pin order | those of the 1.06 GHz top | equal | mend-4 |
+| Floorplan check | 0 missed | 1 missed: partition utilization 48.5% against the starting 54%; the top's check passes | mend-4 |
+| Top's clock skew | even tree before hold repair | 55.7 ps | mend-4 |
 
 ## Status
 
@@ -75,11 +75,12 @@ Open in release 1.3:
 - Release runs (`--release`) of the four configurations have not been made on the mended layouts, and the frozen top's record is not renewed.
 - The floorplan check misses the grade partition's utilization (48.5% against the starting 54%), listed in `signoff/pending` under a key of the project's own: the inferred gates took some 8,000 multiplexers out of an outline that must not move, and only padding would meet it.
 - The changed top has no frozen check of outline, pins, pin order and placement, because sign-off refuses a frozen start equal to the final layout.
+- The floorplan check of the 1.06 GHz top (channel, partner registers, chains) was not run on release 1.3's layout; the grade's top, with the same floorplan, passes it.
 
 The runs of earlier releases, and the README's results and status at
 release 1.2, are in [runs/history.rst](runs/history.rst). Known weak points:
 
-- Hold at the 1.06 GHz top's fast corner is 10.8 ps, on a scan link between two entries of the AXI master's output FIFOs.
+- Hold at the 1.06 GHz top's fast corner is 10.8 ps, from the input `s_apb_pwdata[15]` into the APB registers; at the grade top's it is 6.8 ps, on a scan link between two entries of the AXI master's output FIFOs.
 - Flat timing runs without the router's term for inputs that switch together, as sign-off's timer has none.
 - The grid study in [runs/power-grid.rst](runs/power-grid.rst) used scratch solver runs that cannot be rebuilt, and the flow's own drop estimate reads the partition at 1.75% against sign-off's 0.77%.
 - Idle power counts no glitches and rests on one 4 us slice of the workload at TT.
