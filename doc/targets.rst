@@ -110,36 +110,35 @@ and the report says so in its first line.
 Results on the routed databases
 -------------------------------
 
-These figures come from the clean ``make signoff`` of commit 1797151
-(clean-2 in runs/signoff-3.rst): both levels' final netlists (the
-partition's route 4 and the top's route 8) and the parasitics that their
-whole sign-off runs extracted. Idle power is ``make idle-power`` of commit
-19f1b14, run afterwards on the same checkout and layouts.
+These figures come from mend-1 (runs/mend.rst), the ``make signoff`` of
+commit 60d2c90 that built release 1.3's 1.06 GHz layouts: the frozen
+design's final netlists and the parasitics that their sign-off runs
+extracted.
 
 =======================================  ===========  =======  ====================================
 Measure                                  Figure       Result   Note
 =======================================  ===========  =======  ====================================
-SLVT, ``strip_unit`` routed              2.87%        pass     ``final.def``
-SLVT, ``conv_engine`` routed             4.33%        pass     ``final.def``
-Idle power, whole engine                 4.79%        pass     99.68% of pins from gate-level
+SLVT, ``strip_unit`` routed              7.39%        pass     ``final.def``
+SLVT, ``conv_engine`` routed             4.61%        pass     ``final.def``
+Idle power, whole engine                 4.99%        pass     99.68% of pins from gate-level
                                                                simulation, typical corner
-Flat setup, worst of four                +37.1 ps     pass     product lane inside a partition
+Flat setup, worst of four                +51.0 ps     pass     AXI read-address skid register
 Flat hold, worst of four                 +10.8 ps     pass     fast corner
+Flat, across partition pins              +58.7 ps,    pass     setup at SS, hold at FF
+                                         +32.4 ps
 =======================================  ===========  =======  ====================================
 
 ==========  ===========  =======  ======
 Part        Workload mW  Idle mW  Idle %
 ==========  ===========  =======  ======
-Top         12.64        4.00     31.66
-Partitions  74.36        0.17     0.23
-Engine      87.00        4.17     4.79
+Top         12.309       4.108    33.37
+Partitions  75.402       0.270    0.36
+Engine      87.710       4.378    4.99
 ==========  ===========  =======  ======
 
-The routed figures include the clock trees. The top still idles at about
-30% of its busy power, in the clock trees and the registers of the AXI
-master and the group sequencer, which no gate stops. The flat setup figure
-equals the partition's own sign-off margin, now that flat timing uses the
-sign-off timer's delay model (runs/flat-3.rst).
+The routed figures include the clock trees. The top idles at about a third
+of its busy power, in the clock trees and the registers of the AXI master
+and the group sequencer, which no gate stops.
 
 Results on the changed design
 -----------------------------
@@ -152,74 +151,47 @@ the changed partition's netlist alone and in all four placements of the top,
 and idle power on both levels' netlists and parasitics from the changed
 design's own sign-off runs, with the changed design's bench. Flat timing of
 the changed design is ``make flat-timing-eco`` in ``make signoff-eco``. These
-figures come from the clean ``make signoff`` of commit 60630ed (clean-3 in
-runs/signoff-4.rst).
+figures come from mend-3 (runs/mend.rst), which judged release 1.3's changed
+design on mend-1's layouts at commit 33193b8.
 
 =======================================  ===========  =======  ====================================
 Measure                                  Figure       Result   Note
 =======================================  ===========  =======  ====================================
-SLVT, ``strip_unit`` changed, routed     2.87%        pass     ``build/strip_unit_eco/final.def``
-SLVT, ``conv_engine`` routed             4.33%        pass     the frozen top's DEF
-Idle power, whole engine                 4.79%        pass     99.69% of pins from gate-level
+SLVT, ``strip_unit`` changed, routed     7.37%        pass     ``build/strip_unit_eco/final.def``
+SLVT, ``conv_engine`` routed             4.61%        pass     the frozen top's DEF
+Idle power, whole engine                 4.99%        pass     99.68% of pins from gate-level
                                                                simulation, typical corner
-Flat setup, worst of four                +37.1 ps     pass     product lane inside a partition
+Flat setup, worst of four                +32.9 ps     pass     ``scan_out[2]``, from a partition's
+                                                               chain to the top's scan port
 Flat hold, worst of four                 +10.8 ps     pass     fast corner
-Flat, across partition pins              +39.3 ps,    pass     setup at SS, hold at FF
-                                         +17.4 ps
+Flat, across partition pins              +32.9 ps,    pass     setup at SS, hold at FF
+                                         +32.1 ps
 =======================================  ===========  =======  ====================================
 
 ==========  ===========  =======  ======
 Part        Workload mW  Idle mW  Idle %
 ==========  ===========  =======  ======
-Top         12.638       4.002    31.66
-Partitions  74.402       0.169    0.23
-Engine      87.040       4.171    4.79
+Top         12.309       4.108    33.37
+Partitions  75.442       0.271    0.36
+Engine      87.750       4.378    4.99
 ==========  ===========  =======  ======
 
-The changed partition adds 108 cells to each placement, which take
-0.04 mW of the workload's power and none of the idle power. In the flat
-sessions 507 drivers have no parasitics: we listed them with
-``report_parasitic_annotation -report_unannotated`` in a session set up as
-``flat_timing.tcl`` sets it up (func, slow) and found that none of them
-drives a load (spare cells' outputs, unused carry outputs of full adders,
-and the unread inputs ``m_axi_bid``, ``m_axi_rid`` and ``s_apb_paddr[1:0]``).
+The changed partition adds 110 cells to each placement and removes 2,
+which take 0.04 mW of the workload's power and 0.001 mW of the idle power.
+In the flat sessions 474 drivers have no parasitics. Which drivers they
+are was listed on an earlier release's layouts, where none of them drove a
+load (spare cells' outputs, unused carry outputs of full adders, and the
+unread inputs ``m_axi_bid``, ``m_axi_rid`` and ``s_apb_paddr[1:0]``); that
+list was not made again on release 1.3's layouts.
 
 Results on the placed databases
 -------------------------------
 
-These figures come from the placed databases of both levels, before clock
-tree, routing and hold repair.
-
-=======================================  ===========  =======  ====================================
-Measure                                  Figure       Result   Note
-=======================================  ===========  =======  ====================================
-SLVT, ``strip_unit`` netlist             0.56%        pass     synthesis
-SLVT, ``conv_engine`` netlist            0.02%        pass     synthesis
-SLVT, ``strip_unit`` placed              2.82%        pass     timing repair adds SLVT
-SLVT, ``conv_engine`` placed             4.24%        pass
-Flat setup, worst of four                -1.155 ns    fail     ``presetn`` to ``irq``, a known
-                                                               conflict of the bound and the
-                                                               APB output delay
-Flat hold, worst of four                 -0.028 ns    fail     no hold repair yet, ideal clocks
-=======================================  ===========  =======  ====================================
-
-The flat timing at the placed stage gives these slacks in ps.
-
-======  ======  =======  ======  ==============  =============
-Mode    Corner  Setup    Hold    Boundary setup  Boundary hold
-======  ======  =======  ======  ==============  =============
-func    slow    -1155.5  -5.0    10.2            99.1
-func    fast    -1114.9  -6.0    167.7           42.9
-shift   slow    614.7    -28.3   5537.2          100.9
-shift   fast    788.6    -18.4   5694.7          42.9
-======  ======  =======  ======  ==============  =============
-
-The functional setup figure is set by the reset paths from ``presetn`` to
-``s_apb_pready`` and ``irq``. Leaving them aside, the worst ``clk`` path is
-the accumulator loop of a product lane, at 10 ps. The hold misses are the
-AXI read data registers behind their input ports in ``func`` and the release
-of ``rst_n`` at the core reset synchronizer in ``shift``, with no hold repair
-done yet. Every path across the partition boundary meets both checks.
+The placed mode (``make flat-timing-placed``, and the SLVT share of each
+level's ``5_dpl.def``) was last run on the first placed databases, at commit
+6a6b468, before the clock tree, routing and hold repair. Those figures
+belong to that design and are kept in runs/history.rst; no run of release
+1.3 used the placed mode.
 
 Checks that fail
 ----------------
