@@ -258,18 +258,18 @@ own run. runs/power-grid.rst has the grids that were tried.
 ============  ==========  =================  =================  ============
 Level         Power (mW)  VDD                VSS                Budget
 ============  ==========  =================  =================  ============
-strip_unit    95.3        5.4 mV (0.77%)     4.6 mV (0.65%)     7 mV (1.0%)
-conv_engine   458         7.8 mV (1.11%)     7.0 mV (1.00%)     14 mV (2.0%)
+strip_unit    95.6        5.4 mV (0.77%)     4.6 mV (0.65%)     7 mV (1.0%)
+conv_engine   458.8       8.3 mV (1.19%)     7.9 mV (1.13%)     14 mV (2.0%)
 ============  ==========  =================  =================  ============
 
-The figures are sign-off's, from the clean run clean-2 (the partition's
-route 4 and the top's route 8). The sum of both levels is 1.88% on VDD and
-1.65% on VSS, inside the 3% per rail. At the top the worst points are clock leaf
-buffers at the north end of the spine. In the top's route 6 the
-partitions' centres dropped 2.2 to 3.2 mV on VDD and 5.0 to 5.3 mV on VSS. The flow's own estimate after
-placement (``make ir-estimate-<level>``) uses the place-and-route tool's
-solver, which joins a macro's bars to the grid differently and reads the
-partition at 1.75%.
+The figures are sign-off's for release 1.3's 1.06 GHz configuration, the
+changed design judged in mend-3 (runs/mend.rst). The sum of both levels is
+1.96% on VDD and 1.78% on VSS, inside the 3% per rail. At the top the worst
+points are clock leaf buffers at the north end of the spine. The flow's own
+estimate after placement (``make ir-estimate-<level>``) uses the
+place-and-route tool's solver, which joins a macro's bars to the grid
+differently and reads the partition higher: 1.75% on an earlier release's
+placement. It was not run on release 1.3's layouts.
 
 Scan
 ----
@@ -380,12 +380,13 @@ every figure:
 
 The chain trace follows buffers, inverters and delay cells, but not the
 clock inverters (``CKINVDC``) that setup repair may size onto a chain's
-wire. On release 1.0's top placement it therefore reads three chains as cut
-at such a cell in ``u_axi_master`` and 3,567 scan flops off chains (seen at
-commit ce2b1da), while the routed netlist's 21 chains shift end to end in
-the scan-shift check. The top's floorplan check is not among release 1.0's
-targets; it is among the grade's, whose top placement has no such cell on a
-chain.
+wire. On the 1.06 GHz top's placement at commit ce2b1da, before the mends,
+it read three chains as cut at such a cell in ``u_axi_master`` and 3,567
+scan flops off chains, while the routed netlist's 21 chains shifted end to
+end in the scan-shift check. The top's floorplan check is not among the
+1.06 GHz configuration's targets and was not run on release 1.3's 1.06 GHz
+top; it is among the grade's, whose top placement passes it in mend-4 with
+every scan flop on a chain.
 
 Later stages
 ------------

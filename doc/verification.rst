@@ -88,33 +88,27 @@ tiles per band-step (99 for three layers). The run fails above 256.
 Results
 -------
 
-=====================  ==========================  ==========================
-Check                  conv_engine                 strip_unit
-=====================  ==========================  ==========================
-bench (8 runs)         pass                        pass
-coverage, lines        99.8%                       100%
-coverage, branches     99.3%                       100%
-mutants, all           29 of 30 (bar 26)           28 of 30 (bar 26)
-mutants, control       18 of 20 (bar 14)           18 of 20 (bar 14)
-gatesim, 2 netlists     8 of 8 runs, every start    8 of 8 runs, every start
-=====================  ==========================  ==========================
-
-These figures are from before the runs ``full_rate`` and ``short_resets``
-were added. With them, on the RTL with the input FIFO and the short reset
-mended, both levels pass ``signoff run ... --only
-lock,design,bench,coverage,mutants`` with the figures below. The whole
-sign-off runs of the mended layouts (runs/mend.rst) ran the ten runs on
-the netlists too, and gatesim passed in each of them.
+On the RTL of release 1.3 both levels pass ``signoff run ... --only
+lock,design,bench,coverage,mutants`` with the ten runs, as ``make ci`` runs
+it. The figures are those of ci-1.3, ``.ci/run`` on a clean clone of
+978643f (runs/mend.rst).
 
 =====================  ==========================  ==========================
 Check                  conv_engine                 strip_unit
 =====================  ==========================  ==========================
-bench (10 runs)        pass, 22.0 s                pass, 21.8 s
+bench (10 runs)        pass, 17.4 s                pass, 17.7 s
 coverage, lines        99.8% (1,303 of 1,306)      100% (528 of 528)
 coverage, branches     99.3% (576 of 580)          100% (224 of 224)
 mutants, all           30 of 30 (bar 26)           28 of 30 (bar 26)
 mutants, control       17 of 20 (bar 14)           18 of 20 (bar 14)
 =====================  ==========================  ==========================
+
+The whole sign-off runs of release 1.3's layouts (runs/mend.rst) ran the
+same runs on the synthesized and the final netlists, from every start, and
+gatesim passed in each: the frozen top in mend-1 with the ten runs (20 of
+20 items), and the frozen partition in mend-1 with the bench's earlier
+eight runs (16 of 16), because the last two were added to the bench while
+mend-1 ran.
 
 The uncovered lines at the top are the ``default`` items of three fully
 decoded state machines, and one branch for a partition still busy 32 cycles
@@ -381,25 +375,20 @@ its 1,024 pixels.
 Results of the late change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both levels ran ``signoff run ... --only lock,design,bench,coverage,mutants``
-on the copy, which is what ``make eco-ci`` runs.
+Both levels run ``signoff run ... --only lock,design,bench,coverage,mutants``
+on the copy, which is what ``make eco-ci`` runs. With ``full_rate`` and
+``short_resets`` the copy's bench has eleven runs, and the rounding case
+keeps its seed and data. The figures are those of ci-1.3.
 
 =====================  ==========================  ==========================
 Check                  conv_engine_eco             strip_unit_eco
 =====================  ==========================  ==========================
-bench (9 runs)         pass, 33.3 s                pass, 33.2 s
-coverage, lines        99.8% (1,277 of 1,280)      100% (517 of 517)
-coverage, branches     99.3% (564 of 568)          100% (219 of 219)
-mutants, all           29 of 30 (bar 26)           28 of 30 (bar 26)
-mutants, control       18 of 20 (bar 14)           18 of 20 (bar 14)
+bench (11 runs)        pass, 20.8 s                pass, 28.0 s
+coverage, lines        99.8% (1,304 of 1,307)      100% (529 of 529)
+coverage, branches     99.3% (576 of 580)          100% (224 of 224)
+mutants, all           30 of 30 (bar 26)           28 of 30 (bar 26)
+mutants, control       17 of 20 (bar 14)           18 of 20 (bar 14)
 =====================  ==========================  ==========================
-
-With ``full_rate`` and ``short_resets`` added, the copy's bench has eleven
-runs, and the rounding case keeps its seed and data. On the mended RTL both
-levels passed the same checks again: bench in 20.7 s and 20.4 s, coverage of
-lines and branches 99.8% and 99.3% at the top and 100% in the partition,
-mutants 30 of 30 and 17 of 20 at the top, and 28 of 30 and 18 of 20 in the
-partition.
 
 The survivors are those of the frozen design listed above, and the draw put
 no mutant into the tie check. We therefore mutated the tie check by hand, in
@@ -429,15 +418,15 @@ expected byte changed::
    BENCH FAIL: layer 3 has 0 requantizer inputs of kind even, under 32
    BENCH FAIL: half up at layer 3 alone changes only 0 output bytes
 
-The partition's gate-level runs passed on the ECO's synthesized and routed
-netlists, all nine runs from every start. In the changed top's sign-off
-(clean-3 and rel-1, runs/signoff-4.rst) the top's gate-level runs passed,
-gatesim 18 of 18 items, with the top's netlists and the changed partition
-simulated from its RTL in all four places, since its configuration names
-no netlist for the block. The changed partition's netlist runs in all four
-places in ``make targets-eco`` (scan shift end to end, reset check) and in
-idle power. Not run: the whole bench on the top's netlist with the changed
-partition's netlist inside, and a mutant draw with other seeds.
+In the changed design's sign-off runs of mend-3 (runs/mend.rst) the
+gate-level runs passed at both levels, gatesim 22 of 22 items each: the
+eleven runs on the synthesized and the final netlists from every start. At
+the top the changed partition is simulated from its RTL in all four places,
+since the top's configuration names no netlist for the block. The changed
+partition's netlist runs in all four places in ``make targets-eco`` (scan
+shift end to end, reset check) and in idle power. Not run: the whole bench
+on the top's netlist with the changed partition's netlist inside, and a
+mutant draw with other seeds.
 
 The 1.2 GHz grade
 -----------------
@@ -445,25 +434,27 @@ The 1.2 GHz grade
 The grade implements the changed design's function, so its bench is the
 changed design's, which is locked: sign-off of ``strip_unit_1200`` and
 ``conv_engine_1200`` runs the same bench, coverage and mutant draw on the
-grade's netlists (grade-5, runs/grade-1200.rst). Both passed: bench 12 and
-13 items, coverage at the figures of the late change above, mutants 28 of
-30 and 29 of 30 (control 18 of 20 at both), gate-level runs on the
-synthesized and the final netlists, 18 items at each level. The surviving
-mutants are the same ones as in the table above. CI runs the grade's lock
-and its ``--early`` checks only (``make early-1200``), since its bench is
-the one that ``make eco-ci`` already runs.
+grade's netlists (mend-2 and mend-4, runs/mend.rst). Both passed: bench 14
+and 15 items, coverage at the figures of the late change above, mutants 28
+of 30 and 30 of 30 (control 18 of 20 and 17 of 20), and gate-level runs on
+the synthesized and the final netlists, 22 items at each level. The
+surviving mutants are the same ones as in the table above. CI runs the
+grade's lock and its ``--early`` checks only (``make early-1200``), since
+its bench is the one that ``make eco-ci`` already runs.
 
 ``make targets-1200`` runs the own target scripts on the grade's routed
 netlists: SLVT share, scan shift through every chain of each level and end
 to end through the partitions' netlists, the four-state reset check, flat
 timing, idle power, the drop summed over both levels, the floorplan check
-of each level and the abstract check below. All passed in grade-5.
+of each level and the abstract check below. In mend-4 all passed but the
+partition's floorplan check, which misses its utilization (48.5% against
+54% +- 1, pending).
 
 Two scripts serve the grade alone, and each was seen to fail on a bad
 input:
 
 * ``scripts/abstract_check.py`` compares the grade's top abstract with
-  release 1.0's: outline, pin names, direction and use, every pin shape,
+  the 1.06 GHz top's: outline, pin names, direction and use, every pin shape,
   and the order of the pins along each edge. On a copy of the grade's
   abstract with ``scan_in[16]`` moved 10 um along the south edge it
   failed, naming the shape and the five pins out of order::
@@ -521,5 +512,7 @@ Equivalence of the grade's partition, whose netlist now holds 959 clock
 gates from synthesis, runs with the synthesis hints: ``make
 equiv-strip_unit_1200`` (synthesized netlist) and ``make
 equiv-place-strip_unit_1200`` (placed, with the chains stitched and the
-gates' test enables on ``scan_en``) both ended EQUIVALENT with exit 0, on
-rec-3's build.
+gates' test enables on ``scan_en``) both ended EQUIVALENT with exit 0 on
+the grade's build before the mends. Neither was run on release 1.3's grade
+partition; its sign-off in mend-2 passed sign-off's own equivalence check
+(6 of 6 items).

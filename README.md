@@ -82,7 +82,7 @@ release 1.2, are in [runs/history.rst](runs/history.rst). Known weak points:
 
 - Hold at the 1.06 GHz top's fast corner is 10.8 ps, from the input `s_apb_pwdata[15]` into the APB registers; at the grade top's it is 6.8 ps, on a scan link between two entries of the AXI master's output FIFOs.
 - Flat timing runs without the router's term for inputs that switch together, as sign-off's timer has none.
-- The grid study in [runs/power-grid.rst](runs/power-grid.rst) used scratch solver runs that cannot be rebuilt, and the flow's own drop estimate reads the partition at 1.75% against sign-off's 0.77%.
+- The grid study in [runs/power-grid.rst](runs/power-grid.rst) used scratch solver runs that cannot be rebuilt, and the flow's own drop estimate read the partition at 1.75% on an earlier release's placement against sign-off's 0.77%; it was not run on release 1.3.
 - Idle power counts no glitches and rests on one 4 us slice of the workload at TT.
 - Mutants survive as listed in [doc/verification.rst](doc/verification.rst), among them one that loads the input row gap as 0, which no run can tell from 16; a mutant of the assertion-arming code would survive too.
 - The `short_resets` bench run finds the window of a tile's output beats by a fixed sweep of cycles after an AW handshake, and the simulation has no delays, so a reset pulse too short for the flops' minimum pulse width, or reset skew, is not modelled.
