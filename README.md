@@ -89,9 +89,9 @@ release 1.2, are in [runs/history.rst](runs/history.rst). Known weak points:
 - The top's sign-off simulates the partitions from RTL, and no check compares a block's Liberty with its layout.
 - The memories have no layout in the kit. Their GDS cells are empty, and their power and drop rest on Liberty and the specification's figures.
 - The 1.2 GHz grade keeps 4.3 ps of setup and 6.9 ps of hold in the partition, and flat timing keeps 1.6 ps of hold on the AXI read data into the top at FF. The top's clock skew is 55.7 ps at sign-off (6.7% of the period), not the 25 ps that its balancing round aims for.
-- The grade top's routed ECO reads the weight macros' clock pins up to 14.6 ps earlier than sign-off, and covers that with 10 ps of extra hold uncertainty there and its 5 ps margin; the cause in the router's extraction was not found. Its AXI outputs get 60 ps of extra setup in the same stage, because flat timing counts their budgets from an earlier mean clock arrival than the top alone sees.
+- The grade top's routed ECO read the weight macros' clock pins up to 14.6 ps earlier than sign-off on release 1.2's layout (runs/recovery-1200.rst; not measured again on release 1.3's), and covers that with 10 ps of extra hold uncertainty there and its 5 ps margin; the cause in the router's extraction was not found. Its AXI outputs get 60 ps of extra setup in the same stage, because flat timing counts their budgets from an earlier mean clock arrival than the top alone sees.
 - Hold-cell recovery treats a chain behind a port's inverter pair as internal and subtracts a cell's FF delay from the worst slack of both corners (review G4, G5); sign-off reads hold met at every corner, but the script is not changed.
-- The grade's top keeps the RTL's clock gates only: inferred gates there left 141 to 193 ps of estimated skew in the tree.
+- The grade's top keeps the RTL's clock gates only: inferred gates there left 141 to 193 ps of estimated skew in the tree (runs/recovery-1200.rst, before the mends).
 - The floorplan check reads the placed layout only, and its chain trace does not follow clock inverters (`CKINVDC`) that repair after placement leaves in the pin channels (see [doc/floorplan.rst](doc/floorplan.rst)).
 
 ## Test and build
