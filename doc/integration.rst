@@ -24,7 +24,8 @@ configurations:
   built by ``make signoff-1200``. Its last section gives what differs.
 
 Each of the four sign-off configurations gives SIGNOFF PASS in a run with
-``--record``. None has been run as a release run (``--release``).
+``--record`` (mend-2 to mend-4) and again as a release run (``--release``,
+rel-1.3a and rel-1.3b), with the record compared and the same figures.
 
 The figures of the 1.06 GHz configuration come from two runs recorded in
 runs/mend.rst: mend-1, the ``make signoff`` of commit 60d2c90, which built

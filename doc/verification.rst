@@ -105,10 +105,11 @@ mutants, control       17 of 20 (bar 14)           18 of 20 (bar 14)
 
 The whole sign-off runs of release 1.3's layouts (runs/mend.rst) ran the
 same runs on the synthesized and the final netlists, from every start, and
-gatesim passed in each: the frozen top in mend-1 with the ten runs (20 of
-20 items), and the frozen partition in mend-1 with the bench's earlier
-eight runs (16 of 16), because the last two were added to the bench while
-mend-1 ran.
+gatesim passed in each: the frozen top with the ten runs (20 of 20 items)
+in mend-1 and again in frz-1.3, and the frozen partition with the ten runs
+(20 of 20) in frz-1.3. The partition's mend-1 sign-off had run the bench's
+earlier eight (16 of 16), because the last two were added to the bench
+while mend-1 ran.
 
 The uncovered lines at the top are the ``default`` items of three fully
 decoded state machines, and one branch for a partition still busy 32 cycles

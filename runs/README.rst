@@ -695,3 +695,36 @@ of targets, open items and weak points, is kept in history.rst.
      - n/a
      - 5,503 (placed)
      - mend.rst
+   * - rel-1.3a
+     - b9b787f
+     - strip_unit_eco, conv_engine_eco
+     - ``make release``: both release runs SIGNOFF PASS with the record compared; the ECO applied again gave the same DEF and Liberty
+     - partition +44.1, top +59.5
+     - 0
+     - partition +10.9, top +10.8 (FF)
+     - 0
+     - 0
+     - 5,726 and 4,812
+     - mend.rst
+   * - rel-1.3b
+     - b9b787f
+     - strip_unit_1200, conv_engine_1200
+     - both grade release runs SIGNOFF PASS with the record compared
+     - partition +4.3, top +37.4
+     - 0
+     - partition +6.9, top +6.8 (FF)
+     - 0
+     - 0
+     - 5,244 and 4,689
+     - mend.rst
+   * - frz-1.3
+     - b9b787f
+     - strip_unit, conv_engine (frozen, 1.06 GHz)
+     - ``make signoff-conv_engine SIGNOFF_FLAGS=--record`` (SIGNOFF PASS, record renewed), then ``make signoff-strip_unit`` with the bench's ten runs (SIGNOFF PASS, record compared)
+     - partition +53.8, top +59.5
+     - 0
+     - partition +10.9, top +10.8 (FF)
+     - 0
+     - 0
+     - 5,716 and 4,812
+     - mend.rst

@@ -73,7 +73,7 @@ loads the gap as 0 therefore survives and is listed in doc/verification.rst.
 Layout and sign-off runs
 ------------------------
 
-Every layout was built again from the mended sources. laypnr takes a level
+Every layout was built again from the mended sources. The place-and-route flow takes a level
 from netlist to GDS in one to five minutes, so no metal or placement ECO of
 the old databases was tried, and no ECO script of this change stays in the
 tree. The rounding ECO of release 1.0 runs as before on the new frozen
@@ -103,6 +103,18 @@ which the changed partition's frozen check now lists (290b1b4).
      - 978643f
      - the grade's top rebuilt with the ECO's output margin, ``signoff run signoff/conv_engine_1200.toml --record``, targets, views, power at 943 ps and hold cells
      - ``conv_engine_1200`` SIGNOFF PASS (29 checks). Flat timing +23.8/+1.6 ps, power at full load 72.173 mW with the bench at 833 ps and 64.815 mW at 943 ps, idle 6.74%, hold-repair cells 870 and 967, every target script passes but the partition's utilization (48.5%, pending).
+   * - rel-1.3a
+     - b9b787f
+     - ``make release``: the two release runs of the 1.06 GHz configuration, on mend-1's layouts
+     - The ECO was applied again and gave the same DEF and Liberty files (SHA-1). ``strip_unit_eco`` SIGNOFF PASS (30 checks) and ``conv_engine_eco`` SIGNOFF PASS (31 checks), the record compared, every figure as in mend-3 but the simulation time.
+   * - rel-1.3b
+     - b9b787f
+     - ``make signoff-strip_unit_1200 signoff-conv_engine_1200 GRADE_SIGNOFF_FLAGS=--release``: the grade's two release runs, on mend-2's partition and mend-4's top
+     - ``strip_unit_1200`` SIGNOFF PASS (29 checks) and ``conv_engine_1200`` SIGNOFF PASS (30 checks), the record compared, every figure as in mend-2 and mend-4 but the simulation time.
+   * - frz-1.3
+     - b9b787f
+     - ``make signoff-conv_engine SIGNOFF_FLAGS=--record``, then ``make signoff-strip_unit``: the frozen design on mend-1's layouts
+     - ``conv_engine`` SIGNOFF PASS (29 checks), its rows of runs/signoff.csv renewed; ``strip_unit`` SIGNOFF PASS (29 checks) with the bench's ten runs and the record compared.
 
 The partition's floorplan check ran in ci-1.3, ``.ci/run`` on a clean
 clone of 978643f with an empty HOME (46 min on four cores, beside mend-4's
@@ -113,9 +125,14 @@ of mend-1 to mend-4 made the top's floorplan check of the 1.06 GHz
 configuration; the grade's top passed it in mend-4 (channel 10.46 um,
 partner registers 22.5 um from their pins at most).
 
-The frozen top of release 1.0 was not run again with ``--record`` after
-mend-1, so its last verdict is mend-1's FAIL on the record check, whose
-figures are those of the design before the mends. Its other 29 checks pass.
+Commit b9b787f differs from 978643f in documents alone, and every layout,
+netlist and view that the release runs read was the one that mend-1 to
+mend-4 had judged: the SHA-1 of each level's DEF and of the partitions'
+Liberty and abstract views was the same before and after rel-1.3a to
+frz-1.3. The frozen top's record check had failed in mend-1 on the figures
+of the design before the mends; frz-1.3 renewed its record, and the frozen
+partition, whose mend-1 sign-off ran the bench's earlier eight runs, passed
+with all ten.
 
 Grade flat timing
 ~~~~~~~~~~~~~~~~~
@@ -194,15 +211,14 @@ the top) and one reset stage, and take out four partner registers. The 1.06 GHz 
 setup because its new synthesis and layout differ in detail, not through
 the mend.
 
-Not checked here: release runs (``--release``) of the mended
-configurations, and a ``--record`` run of release 1.0's frozen top.
 
 Sign-off report excerpts
 ------------------------
 
 The verdict lines are those of mend-1 (three), mend-2 (two), mend-3 (two)
 and mend-4 (one), then the flat timing of mend-1 to mend-4 in turn, then
-mend-4's power with the bench at 943 ps and its hold-cell counts.
+mend-4's power with the bench at 943 ps and its hold-cell counts, then the
+verdicts of rel-1.3a (two), rel-1.3b (two) and frz-1.3 (two).
 
 ::
 
@@ -221,3 +237,9 @@ mend-4's power with the bench at 943 ps and its hold-cell counts.
    FIGURE full_load_power_mw 64.815
    FIGURE strip_unit_hold_cells 870
    FIGURE conv_engine_hold_cells 967
+   SIGNOFF PASS strip_unit_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS conv_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS strip_unit_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS conv_engine_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS conv_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS strip_unit: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

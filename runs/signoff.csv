@@ -1,25 +1,25 @@
 name,figure,value
-conv_engine,bench_busy_end_ns,417204
+conv_engine,bench_busy_end_ns,417234
 conv_engine,bench_busy_start_ns,93.8
-conv_engine,bench_cycles,442323
+conv_engine,bench_cycles,442355
 conv_engine,bench_idle_end_ns,23453.8
 conv_engine,bench_idle_start_ns,83.8
 conv_engine,bench_one_layer_tile_cycles,256
 conv_engine,bench_tile_cycles,256
 conv_engine,bench_two_layer_tile_cycles,256
-conv_engine,cell_area_um2,4773.89
+conv_engine,cell_area_um2,4811.74
 conv_engine,core_area_um2,109803
 conv_engine,die_area_um2,112765
-conv_engine,excepted_endpoints,1108
+conv_engine,excepted_endpoints,1113
 conv_engine,exceptions,25
-conv_engine,hold_slack_ns,0.008673
+conv_engine,hold_slack_ns,0.010759
 conv_engine,max_delays_ns,0.943
 conv_engine,period_ns,0.943
-conv_engine,power_mw,457.659
-conv_engine,setup_slack_ns,0.080506
-conv_engine,synth_cells,19170
-conv_engine,timed_endpoints,37288
-conv_engine,wire_length_um,590279
+conv_engine,power_mw,458.748
+conv_engine,setup_slack_ns,0.059522
+conv_engine,synth_cells,19440
+conv_engine,timed_endpoints,37389
+conv_engine,wire_length_um,587131
 conv_engine_1200,bench_busy_end_ns,368589
 conv_engine_1200,bench_busy_start_ns,93.8
 conv_engine_1200,bench_cycles,442371

@@ -68,11 +68,10 @@ its top's, the flat timing's and the targets' those of mend-4 (commit
 | 1.0 | 55aceed | changed design at 1.06 GHz, with both defects | SIGNOFF PASS for `strip_unit_eco` and `conv_engine_eco` as release runs | clean-4, clean-6, clean-8 |
 | 1.1 | 6130aad | 1.2 GHz grade, with both defects | SIGNOFF PASS for `strip_unit_1200` and `conv_engine_1200` as release runs | rel-1.1 |
 | 1.2 | 917c860 | 1.2 GHz grade recovered for power and area, with both defects | SIGNOFF PASS for both grade configurations as release runs | rel-1.2b |
-| 1.3 | 978643f (records and documents after it) | both configurations with the input FIFO and short-reset mends | SIGNOFF PASS for `strip_unit_eco`, `conv_engine_eco`, `strip_unit_1200` and `conv_engine_1200`, run with `--record` (not as release runs); flat timing of both passes. The frozen `strip_unit` passes; the frozen `conv_engine` passes 29 checks and fails the record check, which holds the figures of the design before the mends, because it was not run again with `--record` | mend-1 to mend-4 |
+| 1.3 | 978643f (records and documents after it) | both configurations with the input FIFO and short-reset mends | SIGNOFF PASS for `strip_unit_eco`, `conv_engine_eco`, `strip_unit_1200` and `conv_engine_1200`, as `--record` runs and again as release runs with the same figures; flat timing of both passes. The frozen `strip_unit` and `conv_engine` pass too, the top with its record renewed | mend-1 to mend-4, rel-1.3a, rel-1.3b, frz-1.3 |
 
 Open in release 1.3:
 
-- Release runs (`--release`) of the four configurations have not been made on the mended layouts, and the frozen top's record is not renewed.
 - The floorplan check misses the grade partition's utilization (48.5% against the starting 54%), listed in `signoff/pending` under a key of the project's own: the inferred gates took some 8,000 multiplexers out of an outline that must not move, and only padding would meet it.
 - The changed top has no frozen check of outline, pins, pin order and placement, because sign-off refuses a frozen start equal to the final layout.
 - The floorplan check of the 1.06 GHz top (channel, partner registers, chains) was not run on release 1.3's layout; the grade's top, with the same floorplan, passes it.
