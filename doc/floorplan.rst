@@ -384,9 +384,9 @@ wire. On the 1.06 GHz top's placement at commit ce2b1da, before the mends,
 it read three chains as cut at such a cell in ``u_axi_master`` and 3,567
 scan flops off chains, while the routed netlist's 21 chains shifted end to
 end in the scan-shift check. The top's floorplan check is not among the
-1.06 GHz configuration's targets and was not run on release 1.3's 1.06 GHz
-top; it is among the grade's, whose top placement passes it in mend-4 with
-every scan flop on a chain.
+1.06 GHz configuration's targets but among the grade's. On release 1.3's
+placements both tops pass it with every scan flop on a chain: the 1.06 GHz
+top run by itself (fp-1.3 in runs/mend.rst) and the grade's in mend-4.
 
 Later stages
 ------------

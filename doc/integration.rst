@@ -236,10 +236,9 @@ every port but ``clk_en``  0 to 566 ps, in and out    0 to 4.0 ns, in and out
 =========================  =========================  ==========================
 
 Every port but ``clk_en`` has a register at the pin, and for every port but
-``rst_n`` the top's partner register sits within 25 um of it. The distance
-was not measured on the 1.06 GHz top of release 1.3; the grade's top, whose
-partitions stand at the same points, has its partners 22.5 um away at most
-(floorplan check in mend-4). ``rst_n`` has no partner, because it comes from
+``rst_n`` the top's partner register sits within 25 um of it, 22.5 um
+away at most (the top's floorplan check, fp-1.3 in runs/mend.rst; the
+grade's top gives the same in mend-4). ``rst_n`` has no partner, because it comes from
 the core's reset synchronizer. The top takes 60% of the period, which must
 cover its own clock skew against the partition's mean and the wire, and the
 partition keeps 40% for the path from the pin to its register and the hold

@@ -728,3 +728,14 @@ of targets, open items and weak points, is kept in history.rst.
      - 0
      - 5,716 and 4,812
      - mend.rst
+   * - fp-1.3
+     - b9b787f
+     - conv_engine (1.06 GHz top, placement)
+     - ``make floorplan-check-conv_engine`` on the placement built at 978643f: 0 missed, channel 10.46 um, partners 22.5 um at most, every scan flop on a chain
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mend.rst

@@ -122,8 +122,13 @@ runs), which places the partition and checks its placement: 53.8% of the
 placeable rows against 54% +- 1, every other item met, 0 missed. Its
 ``5_dpl.def`` has the same SHA-1 as the one under mend-1's layouts. No run
 of mend-1 to mend-4 made the top's floorplan check of the 1.06 GHz
-configuration; the grade's top passed it in mend-4 (channel 10.46 um,
-partner registers 22.5 um from their pins at most).
+configuration, so fp-1.3 ran ``make floorplan-check-conv_engine`` alone at
+b9b787f on the top's placement as built at 978643f, whose routed DEF is
+mend-1's: 0 missed, channel 10.46 um, partner registers 22.5 um from their
+pins at most, 0 logic cells in the pin channels, chains 16 to 20 of 1,974 to
+1,978 and 152 flops reaching their ``scan_out``, 0 scan flops off chains.
+The grade's top passed the same check in mend-4 with the same channel and
+partner distance.
 
 Commit b9b787f differs from 978643f in documents alone, and every layout,
 netlist and view that the release runs read was the one that mend-1 to

@@ -28,7 +28,7 @@ design on mend-1's layouts).
 | Cycles per tile | at most 256 | 256 (bench `test=workload`) | mend-3 |
 | Late change | at most 3% of instances, frozen parts unchanged | 0.29% (110 added, 2 removed), 0 moved, 0 changes to outline, pins, placement, clock tree or top | mend-3 |
 | Lanes, cells of partition and top | 8 to 32 lanes, 26,000 and 15,000 cells planned | 16 lanes, 34,388 and 19,440 cells synthesized, 38,104 and 27,976 placed | mend-3 |
-| Partition utilization, channels | 54%, at most 12 um | partition 53.8% of placeable rows, floorplan check 0 missed (its placement is byte for byte mend-1's); channel 10.46 um between the partitions' placements. The 1.06 GHz top's floorplan check was not run on release 1.3 | ci-1.3 |
+| Partition utilization, channels | 54%, at most 12 um | partition 53.8% of placeable rows, floorplan check 0 missed (its placement is byte for byte mend-1's); top's floorplan check 0 missed, channel 10.46 um, partner registers within 22.5 um | ci-1.3, fp-1.3 |
 | Outlines | fixed at RTL freeze | partition 153.576 x 125.280 um, top 424.440 x 265.680 um | mend-3 |
 | SLVT share of cells | at most 28% | 7.37% partition, 4.61% top | mend-3 |
 | Idle standard-cell power | at most 15% of full load | 4.99% (4.378 of 87.750 mW at TT) | mend-3 |
@@ -74,7 +74,6 @@ Open in release 1.3:
 
 - The floorplan check misses the grade partition's utilization (48.5% against the starting 54%), listed in `signoff/pending` under a key of the project's own: the inferred gates took some 8,000 multiplexers out of an outline that must not move, and only padding would meet it.
 - The changed top has no frozen check of outline, pins, pin order and placement, because sign-off refuses a frozen start equal to the final layout.
-- The floorplan check of the 1.06 GHz top (channel, partner registers, chains) was not run on release 1.3's layout; the grade's top, with the same floorplan, passes it.
 
 The runs of earlier releases, and the README's results and status at
 release 1.2, are in [runs/history.rst](runs/history.rst). Known weak points:
