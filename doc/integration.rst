@@ -395,7 +395,7 @@ here is as above.
 
 Status: both levels give SIGNOFF PASS in runs with ``--record``, the
 partition in mend-2 (commit 548a494) and the top in mend-4 (commit
-978643f, with mend-2's partition). Flat timing and every target script
+978643f, with mend-2's partition), and again as release runs in rel-1.3b. Flat timing and every target script
 pass on its netlists in mend-4, except the floorplan check's utilization of
 the partition: 48.5% of the placeable rows against the starting 54%, a row
 of the pending list (README). The figures below come from these two runs,
