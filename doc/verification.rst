@@ -85,22 +85,79 @@ write addresses of the first output pixel of consecutive output bands of
 the partition-0 strip, over band-steps that are both full, divided by the
 tiles per band-step (99 for three layers). The run fails above 256.
 
+A start and a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's files are locked, so a second bench of the top,
+tests/start_reset_tb.sv, holds a test that the locked bench lacks. It uses
+the locked bench's package, slave memory, protocol checker and APB driver
+unchanged, and sign-off runs it beside the locked bench as an extra bench
+(``[[extra_bench]]`` in signoff/conv_engine.toml, conv_engine_eco.toml and
+conv_engine_1200.toml) with one run, ``+slow_pclk_ns=23``. Sign-off runs an
+extra bench in its coverage and mutant checks only, as ``make ci`` does for
+the 1.06 GHz top and the changed design's top; the bench check runs the
+locked bench alone, and a release run counts only the locked bench. ``make
+start-reset-bench`` builds and runs the second bench alone in the simulator.
+
+It tests one rule of the interface's Resets section: after a core reset the
+core takes no start until its reset notice has fallen, and the APB side
+clears ``PENDING`` before it lets the notice fall, so a ``START`` accepted
+before the reset is dropped. A start that the core took before ``rst_n``
+fell is aborted by the reset. Either way no group runs after the reset. The
+locked bench has one trial of this: an 8 ns core reset 0.7 of a cycle after
+a ``START``. The second bench sweeps 45 trials: ``rst_n`` low for 0.3 ns (no
+rising ``clk`` edge while it is low), 2, 5, 8 and 20 ns, each 0 to 8 ``clk``
+cycles after the ``START``'s access. After each it waits for ``RESET`` to
+fall and checks for 1,500 cycles that the engine drives no AXI valid,
+``irq`` stays low, ``STATUS`` reads 0 and ``IRQ_STATUS.DONE`` is clear. It
+runs the sweep with ``pclk`` at its rated 5 ns and again at 23 ns, since
+either clock may run slower than rated in any ratio to the other; with the
+slow ``pclk`` the core leaves reset long before the APB side has seen the
+notice. After each sweep a ``START`` must run the 16 x 2 group of the case
+``pulses`` and write its expected frame, so that an engine that never ran
+would fail.
+
+The bench was seen to fail on the fault that it is there for, a mutant of
+``cdc`` whose core side counts itself quiet whenever it has not acknowledged
+an APB notice, its own notice up or not
+(tests/faults/cdc_core_quiet.patch)::
+
+   assign core_quiet = !core_notice && !core_notice_acknowledge_seen && !apb_notice_seen || !apb_notice_acknowledge;
+
+With it the core takes the pending start while its notice is up and runs the
+group. With ``clk`` at 943 ps the locked bench passes all ten runs; at the
+grade's 833 ps its ``resets`` run fails on its single trial. The second
+bench fails 29 of the 45 trials at 5 ns and all 45 at 23 ns with ``clk`` at
+943 ps (27 and 45 at 833 ps), and the group after the slow sweep writes a
+wrong frame. On the RTL every trial passes at both periods. The patch is
+listed as a ``[[fault]]`` of signoff/conv_engine.toml, whose command is
+``make start-reset-bench``: sign-off's faults check runs it on a clean copy
+of the project, where it must pass, and on a copy with the patch applied,
+where it must fail and print ``BENCH FAIL: engine drove AXI valids``. ``make
+ci`` runs the faults check with the top's bench. A fault cannot name the
+mutant check here, because a run that fails with no mutant on ends that
+check in an error, which sign-off does not count as a catch.
+
 Results
 -------
 
 On the RTL of release 1.3 both levels pass ``signoff run ... --only
-lock,design,bench,coverage,mutants`` with the ten runs, as ``make ci`` runs
-it. The figures are those of ci-1.3, ``.ci/run`` on a clean clone of
-978643f (runs/mend.rst).
+lock,design,bench,coverage,mutants,faults`` with the ten runs, as ``make
+ci`` runs it; at the top the coverage and mutant checks also run the second
+bench, and the faults check its fault. The figures are those of sr-1,
+``.ci/run`` on a clean clone of 71050f7 (runs/start-reset.rst). Coverage and
+the mutants caught are the same as without the second bench, as ci-1.3 gave
+them on 978643f.
 
 =====================  ==========================  ==========================
 Check                  conv_engine                 strip_unit
 =====================  ==========================  ==========================
-bench (10 runs)        pass, 17.4 s                pass, 17.7 s
+bench (10 runs)        pass, 20.0 s                pass, 20.4 s
 coverage, lines        99.8% (1,303 of 1,306)      100% (528 of 528)
 coverage, branches     99.3% (576 of 580)          100% (224 of 224)
 mutants, all           30 of 30 (bar 26)           28 of 30 (bar 26)
 mutants, control       17 of 20 (bar 14)           18 of 20 (bar 14)
+faults                 1 of 1 (the second bench)   none listed
 =====================  ==========================  ==========================
 
 The whole sign-off runs of release 1.3's layouts (runs/mend.rst) ran the
@@ -379,12 +436,13 @@ Results of the late change
 Both levels run ``signoff run ... --only lock,design,bench,coverage,mutants``
 on the copy, which is what ``make eco-ci`` runs. With ``full_rate`` and
 ``short_resets`` the copy's bench has eleven runs, and the rounding case
-keeps its seed and data. The figures are those of ci-1.3.
+keeps its seed and data. The figures are those of sr-1, with the second
+bench in the top's coverage and mutant checks.
 
 =====================  ==========================  ==========================
 Check                  conv_engine_eco             strip_unit_eco
 =====================  ==========================  ==========================
-bench (11 runs)        pass, 20.8 s                pass, 28.0 s
+bench (11 runs)        pass, 24.3 s                pass, 24.6 s
 coverage, lines        99.8% (1,304 of 1,307)      100% (529 of 529)
 coverage, branches     99.3% (576 of 580)          100% (224 of 224)
 mutants, all           30 of 30 (bar 26)           28 of 30 (bar 26)
