@@ -739,3 +739,36 @@ of targets, open items and weak points, is kept in history.rst.
      - n/a
      - n/a
      - mend.rst
+   * - sr-1
+     - 71050f7
+     - strip_unit (placement), both designs (bench)
+     - ``.ci/run`` on a clean clone with an empty HOME, 27 min on seven cores: the benches, coverage and mutants with the top's second bench, its fault (1 of 1), the partition's placement with its equivalence and floorplan check (0 missed); passed. The placement DEF is mend-1's file.
+     - +31.2 (placement estimate)
+     - 0
+     - -5.1 (before hold repair)
+     - n/a
+     - n/a
+     - 5,503 (placed)
+     - start-reset.rst
+   * - sr-2
+     - 71050f7
+     - strip_unit_eco, conv_engine_eco, strip_unit
+     - ``make signoff ECO_SIGNOFF_FLAGS=--release`` from an empty build folder on a new machine: both release runs SIGNOFF PASS with the lock and the record compared, flat timing and the targets pass, hand-off SDCs 0 slacks differing; the frozen partition SIGNOFF PASS; stopped before the frozen top's sign-off
+     - partition +44.1, top +59.5
+     - 0
+     - partition +10.9, top +10.8 (FF)
+     - 0
+     - 0
+     - 5,726 and 4,812
+     - start-reset.rst
+   * - sr-3
+     - 71050f7
+     - strip_unit_1200, conv_engine_1200
+     - ``make signoff-1200 GRADE_SIGNOFF_FLAGS=--release``: both grade release runs SIGNOFF PASS with the lock and the record compared; every target passes but the partition's utilization (48.5%, pending)
+     - partition +4.3, top +37.4
+     - 0
+     - partition +6.9, top +6.8 (FF)
+     - 0
+     - 0
+     - 5,244 and 4,689
+     - start-reset.rst

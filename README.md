@@ -68,7 +68,15 @@ its top's, the flat timing's and the targets' those of mend-4 (commit
 | 1.0 | 55aceed | changed design at 1.06 GHz, with both defects | SIGNOFF PASS for `strip_unit_eco` and `conv_engine_eco` as release runs | clean-4, clean-6, clean-8 |
 | 1.1 | 6130aad | 1.2 GHz grade, with both defects | SIGNOFF PASS for `strip_unit_1200` and `conv_engine_1200` as release runs | rel-1.1 |
 | 1.2 | 917c860 | 1.2 GHz grade recovered for power and area, with both defects | SIGNOFF PASS for both grade configurations as release runs | rel-1.2b |
-| 1.3 | 978643f (records and documents after it) | both configurations with the input FIFO and short-reset mends | SIGNOFF PASS for `strip_unit_eco`, `conv_engine_eco`, `strip_unit_1200` and `conv_engine_1200`, as `--record` runs and again as release runs with the same figures; flat timing of both passes. The frozen `strip_unit` and `conv_engine` pass too, the top with its record renewed | mend-1 to mend-4, rel-1.3a, rel-1.3b, frz-1.3 |
+| 1.3 | 978643f (records, documents and the top's second bench after it) | both configurations with the input FIFO and short-reset mends | SIGNOFF PASS for `strip_unit_eco`, `conv_engine_eco`, `strip_unit_1200` and `conv_engine_1200`, as `--record` runs and again as release runs with the same figures; flat timing of both passes. The frozen `strip_unit` and `conv_engine` pass too, the top with its record renewed | mend-1 to mend-4, rel-1.3a, rel-1.3b, frz-1.3; again at 71050f7 in sr-2, sr-3 |
+
+Commit 71050f7 adds the top's second bench and its fault, and changes no
+RTL, constraint or layout script. On a new machine, with an empty build
+folder, every layout was built again from it, and the four shipped
+configurations gave SIGNOFF PASS again as release runs with the lock and the
+record compared, every figure as above (sr-2, sr-3 in
+[runs/start-reset.rst](runs/start-reset.rst)); CI's command passed on a clean
+clone of it (sr-1).
 
 Open in release 1.3:
 
