@@ -762,7 +762,7 @@ of targets, open items and weak points, is kept in history.rst.
      - 5,726 and 4,812
      - start-reset.rst
    * - sr-3
-     - 71050f7
+     - 2ee141b (documents only after 71050f7)
      - strip_unit_1200, conv_engine_1200
      - ``make signoff-1200 GRADE_SIGNOFF_FLAGS=--release``: both grade release runs SIGNOFF PASS with the lock and the record compared; every target passes but the partition's utilization (48.5%, pending)
      - partition +4.3, top +37.4

@@ -64,6 +64,6 @@ Runs
      - ``make signoff ECO_SIGNOFF_FLAGS=--release``; the layouts had been built in the same, first empty build folder by the first try's run of the same command, from the same layout sources
      - ``strip_unit_eco`` SIGNOFF PASS (30 checks) and ``conv_engine_eco`` SIGNOFF PASS (31 checks) as release runs, with the lock and the record compared: setup +44.1 / +59.5 ps, hold +10.9 / +10.8 ps, as in mend-3. Flat timing +32.9 / +10.8 ps, SLVT 7.37% and 4.61%, 4 and 21 chains shift, no unknown control output, idle power 4.99% (4.378 of 87.750 mW), hand-off SDCs read back with 0 slacks differing. The frozen ``strip_unit`` SIGNOFF PASS (29 checks, record compared). The run was stopped at the start of the frozen ``conv_engine``'s sign-off, so that the grade's could run first (sr-3).
    * - sr-3
-     - 71050f7
+     - 2ee141b (documents only after 71050f7)
      - ``make signoff-1200 GRADE_SIGNOFF_FLAGS=--release``, on the grade's layouts built before in the same build folder by ``make grade-designs views-1200`` from the same layout sources
      - ``strip_unit_1200`` SIGNOFF PASS (29 checks) and ``conv_engine_1200`` SIGNOFF PASS (30 checks) as release runs, with the lock and the record compared: setup +4.3 / +37.4 ps, hold +6.9 / +6.8 ps, as in mend-2 and mend-4. Flat timing +23.8 / +1.6 ps, SLVT 4.66% and 6.65%, 4 and 21 chains shift, no unknown control output, idle power 6.74% of 72.173 mW, drop within its limits, the top's abstract equal to the 1.06 GHz top's, the top's floorplan check 0 missed. The partition's floorplan check missed its utilization (48.5% against 54% +- 1), the pending item, so the make ended with status 2. The hand-off SDCs of the views build were read back with 0 slacks differing.
