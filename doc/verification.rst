@@ -166,7 +166,11 @@ gatesim passed in each: the frozen top with the ten runs (20 of 20 items)
 in mend-1 and again in frz-1.3, and the frozen partition with the ten runs
 (20 of 20) in frz-1.3. The partition's mend-1 sign-off had run the bench's
 earlier eight (16 of 16), because the last two were added to the bench
-while mend-1 ran.
+while mend-1 ran. At 71050f7, with every layout built again on a new
+machine, gatesim passed again in each whole sign-off run (sr-2 to sr-4,
+runs/start-reset.rst): 20 of 20 items for the frozen levels and 22 of 22
+for the changed and grade levels. Sign-off's gatesim runs the locked bench
+alone, so the second bench has not run on a netlist.
 
 The uncovered lines at the top are the ``default`` items of three fully
 decoded state machines, and one branch for a partition still busy 32 cycles

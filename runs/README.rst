@@ -772,3 +772,14 @@ of targets, open items and weak points, is kept in history.rst.
      - 0
      - 5,244 and 4,689
      - start-reset.rst
+   * - sr-4
+     - ddb9753
+     - conv_engine (frozen, 1.06 GHz)
+     - ``make signoff-conv_engine``: SIGNOFF PASS (31 checks) with the record compared, its fault (the second bench) caught
+     - top +59.5
+     - 0
+     - top +10.8 (FF)
+     - 0
+     - 0
+     - 4,812
+     - start-reset.rst

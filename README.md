@@ -76,7 +76,8 @@ folder, every layout was built again from it, and the four shipped
 configurations gave SIGNOFF PASS again as release runs with the lock and the
 record compared, every figure as above (sr-2, sr-3 in
 [runs/start-reset.rst](runs/start-reset.rst)); CI's command passed on a clean
-clone of it (sr-1).
+clone of it (sr-1). The frozen partition and top passed too, the top with
+its fault caught (sr-2, sr-4).
 
 Open in release 1.3:
 
@@ -91,7 +92,7 @@ release 1.2, are in [runs/history.rst](runs/history.rst). Known weak points:
 - The grid study in [runs/power-grid.rst](runs/power-grid.rst) used scratch solver runs that cannot be rebuilt, and the flow's own drop estimate read the partition at 1.75% on an earlier release's placement against sign-off's 0.77%; it was not run on release 1.3.
 - Idle power counts no glitches and rests on one 4 us slice of the workload at TT.
 - Mutants survive as listed in [doc/verification.rst](doc/verification.rst), among them one that loads the input row gap as 0, which no run can tell from 16; a mutant of the assertion-arming code would survive too.
-- The bench is locked, so the test of a `START` accepted just before a core reset stands in a second bench of the top (see [doc/verification.rst](doc/verification.rst)). Sign-off runs it in its coverage and mutant checks but not in its bench check, and a release run counts only the locked bench; the bug that it catches is planted as a fault of the 1.06 GHz top's configuration alone, which CI and that top's whole sign-off run.
+- The bench is locked, so the test of a `START` accepted just before a core reset stands in a second bench of the top (see [doc/verification.rst](doc/verification.rst)). Sign-off runs it in its coverage and mutant checks but not in its bench check, and a release run counts only the locked bench; the bug that it catches is planted as a fault of the 1.06 GHz top's configuration alone, which CI and that top's whole sign-off run. Sign-off's gate-level runs use the locked bench alone, so the second bench has not run on a netlist.
 - The `short_resets` bench run finds the window of a tile's output beats by a fixed sweep of cycles after an AW handshake, and the simulation has no delays, so a reset pulse too short for the flops' minimum pulse width, or reset skew, is not modelled.
 - The top's sign-off simulates the partitions from RTL, and no check compares a block's Liberty with its layout.
 - The memories have no layout in the kit. Their GDS cells are empty, and their power and drop rest on Liberty and the specification's figures.
