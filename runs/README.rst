@@ -773,7 +773,7 @@ of targets, open items and weak points, is kept in history.rst.
      - 5,244 and 4,689
      - start-reset.rst
    * - sr-4
-     - ddb9753
+     - 2ee141b
      - conv_engine (frozen, 1.06 GHz)
      - ``make signoff-conv_engine``: SIGNOFF PASS (31 checks) with the record compared, its fault (the second bench) caught
      - top +59.5

@@ -68,6 +68,6 @@ Runs
      - ``make signoff-1200 GRADE_SIGNOFF_FLAGS=--release``, on the grade's layouts built before in the same build folder by ``make grade-designs views-1200`` from the same layout sources
      - ``strip_unit_1200`` SIGNOFF PASS (29 checks) and ``conv_engine_1200`` SIGNOFF PASS (30 checks) as release runs, with the lock and the record compared: setup +4.3 / +37.4 ps, hold +6.9 / +6.8 ps, as in mend-2 and mend-4. Flat timing +23.8 / +1.6 ps, SLVT 4.66% and 6.65%, 4 and 21 chains shift, no unknown control output, idle power 6.74% of 72.173 mW, drop within its limits, the top's abstract equal to the 1.06 GHz top's, the top's floorplan check 0 missed. The partition's floorplan check missed its utilization (48.5% against 54% +- 1), the pending item, so the make ended with status 2. The hand-off SDCs of the views build were read back with 0 slacks differing.
    * - sr-4
-     - ddb9753 (records and documents only after 71050f7)
+     - 2ee141b (documents only after 71050f7)
      - ``make signoff-conv_engine``: the frozen top's whole sign-off, after sr-3, on the layouts of sr-2
      - ``conv_engine`` SIGNOFF PASS (31 checks), record compared: setup +59.5 ps, hold +10.8 ps, as in frz-1.3. Its faults check passed (1 of 1: the second bench, run by ``make start-reset-bench``, passed on a clean copy and failed with the fault planted). Coverage and mutants ran the second bench beside the locked bench (30 of 30, control 17 of 20); gatesim ran the locked bench's ten runs alone on both netlists (20 of 20). Not run at 71050f7: the frozen design's ``make views`` and ``make targets``, which ship nothing.
