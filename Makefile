@@ -52,30 +52,9 @@ validate:
 	signoff lock
 
 # Bench, design description, coverage and mutants, as CI runs them on every
-# landing, and the faults that a configuration lists (the top's second bench
-# on a copy with its bug planted)
+# landing, and the faults that a configuration lists
 $(LEVELS:%=bench-%): bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff_bench_$*
-
-# The top's second bench (tests/start_reset_tb.sv) alone, in the simulator,
-# with the RTL and the models of sim/models, as sign-off's coverage and mutant
-# checks run it. It fails unless the run prints BENCH PASS and no BENCH FAIL.
-# The fault of signoff/conv_engine.toml runs it on a copy with the bug planted.
-START_RESET_DIR := build/start_reset_bench
-START_RESET_FILES := tb/conv_engine_tb_pkg.sv tb/axi_slave_memory.sv tb/axi_protocol_checker.sv \
-  tb/apb_driver.sv tests/start_reset_tb.sv
-
-start-reset-bench:
-	@rm -rf $(START_RESET_DIR) && mkdir -p $(START_RESET_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --Mdir $(START_RESET_DIR)/obj \
-	  --top-module start_reset_tb -o bench -Itb -Irtl $(sort $(wildcard sim/models/*.v)) \
-	  $(call rtl_files,conv_engine) $(START_RESET_FILES) > $(START_RESET_DIR)/build.log 2>&1 \
-	  || { tail -n 20 $(START_RESET_DIR)/build.log; exit 1; }
-	$(START_RESET_DIR)/obj/bench +verilator+seed+1 +period_ns=0.943 +slow_pclk_ns=23 > $(START_RESET_DIR)/run.log 2>&1 || true
-	@grep -E 'trials|the group started|BENCH PASS' $(START_RESET_DIR)/run.log || true
-	@grep -m 5 'BENCH FAIL' $(START_RESET_DIR)/run.log || true
-	@grep -qx 'BENCH PASS' $(START_RESET_DIR)/run.log && ! grep -q 'BENCH FAIL' $(START_RESET_DIR)/run.log
 
 # Constraints of a level against its limits, before routing: on the
 # synthesized netlist, and for the partition also on its placed design with
@@ -175,7 +154,7 @@ signoff-conv_engine: abstract-strip_unit
 clean:
 	rm -rf $(LEVELS:%=build/%) build/signoff_*
 
-.PHONY: FORCE synth equiv validate ci start-reset-bench signoff signoff-eco release views views-eco targets targets-eco clean early-place-strip_unit
+.PHONY: FORCE synth equiv validate ci signoff signoff-eco release views views-eco targets targets-eco clean early-place-strip_unit
 .PHONY: slvt-eco-strip_unit slvt-eco-conv_engine
 .PHONY: $(LEVELS:%=slvt-%) $(LEVELS:%=slvt-placed-%)
 .PHONY: $(LEVELS:%=synth-%) $(LEVELS:%=bench-%) $(LEVELS:%=early-%) $(LEVELS:%=signoff-%)

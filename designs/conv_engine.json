@@ -58,6 +58,7 @@
       "+test=cases +cases=edges:o1_h10 +rlat=40 +bp=25 +gap=20 +seed=11",
       "+test=cases +cases=quant +rlat=60 +bp=10 +gap=10 +seed=12",
       "+test=banks",
+      "+test=start_reset",
       "+test=resets +seed=13",
       "+test=errors +rlat=30 +bp=20 +gap=20 +seed=14",
       "+test=full_rate",

@@ -27,10 +27,10 @@ $(ECO_SRC)/constraints/%: $(ECO_SRC)/patches.txt ;
 eco-cases-patch:
 	python3 eco/make_copy.py --cases-patch eco/rounding_cases.patch $(filter-out eco/rounding_cases.patch,$(ECO_PATCHES))
 
-# The changed design's bench, coverage and mutants, as CI runs them on the
+# The changed design's bench, coverage, mutants and faults, as CI runs them on the
 # frozen design, and the patched model's own checks
 $(ECO_LEVELS:%=bench-eco-%): bench-eco-%: $(ECO_SRC)/patches.txt
-	signoff run signoff/$*_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_$*_eco
+	signoff run signoff/$*_eco.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff_bench_$*_eco
 
 eco-model: $(ECO_SRC)/patches.txt
 	cd $(ECO_SRC) && python3 -m model.selftest

@@ -99,21 +99,8 @@ scheme = "qualified"
 from = ["u_cdc.done_error"]
 reason = "the error bits of a finished group are held with the done request, and the APB side takes them with the synchronized request"
 
-# A second bench of the top: an accepted START followed by core resets of
-# every width, at the rated pclk and at a slower one. The locked bench has
-# one such trial.
-[[extra_bench]]
-top = "start_reset_tb"
-files = ["tb/conv_engine_tb_pkg.sv", "tb/axi_slave_memory.sv", "tb/axi_protocol_checker.sv", "tb/apb_driver.sv", "tests/start_reset_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+slow_pclk_ns=23"]
-
-# The fault that the second bench is there to catch: the core takes a start
-# while its own reset notice is up. The locked bench passes with it. The
-# second bench runs only in the coverage and mutant checks, which stop with
-# an error rather than a failing item when a run fails with no mutant on,
-# so the fault runs the bench alone.
+# The core takes a start while its own reset notice is up: the run
+# start_reset of the bench fails.
 [[fault]]
 patch = "tests/faults/cdc_core_quiet.patch"
-command = "make start-reset-bench"
-says = "BENCH FAIL: engine drove AXI valids"
+fails = "bench:run/test=start_reset"

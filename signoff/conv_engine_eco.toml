@@ -88,11 +88,10 @@ scheme = "qualified"
 from = ["u_cdc.done_error"]
 reason = "the error bits of a finished group are held with the done request, and the APB side takes them with the synchronized request"
 
-# A second bench of the top, from the patched copy: an accepted START
-# followed by core resets of every width, at the rated pclk and at a slower
-# one. The locked bench has one such trial.
-[[extra_bench]]
-top = "start_reset_tb"
-files = ["build/eco/src/tb/conv_engine_tb_pkg.sv", "build/eco/src/tb/axi_slave_memory.sv", "build/eco/src/tb/axi_protocol_checker.sv", "build/eco/src/tb/apb_driver.sv", "build/eco/src/tests/start_reset_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+slow_pclk_ns=23 +cases=build/eco/src/tests/cases"]
+# The core takes a start while its own reset notice is up: the run
+# start_reset of the bench fails. The patch goes into the frozen sources,
+# and make eco-src writes the patched copy again from them.
+[[fault]]
+patch = "tests/faults/cdc_core_quiet.patch"
+build = "make eco-src"
+fails = "bench:run/test=start_reset"

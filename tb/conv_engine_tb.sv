@@ -1402,6 +1402,83 @@ module conv_engine_tb;
     compare_memory("after every reset");
   endtask
 
+  // A START that the APB side has accepted, then a core reset 0 to 8 cycles
+  // later, with rst_n low for 0.3 ns (no rising clk edge while it is low), 2,
+  // 5, 8 or 20 ns. The core takes no start until its reset notice has fallen,
+  // and the APB side clears PENDING before it lets the notice fall, so no
+  // group may run. The sweep runs with pclk at its rated period and again at
+  // +slow_pclk_ns, where the core leaves reset long before the APB side sees
+  // the notice. After each sweep a START must run its group.
+  task automatic run_start_reset();
+    localparam real WIDTHS_NS [5] = '{0.3, 2.0, 5.0, 8.0, 20.0};
+    localparam int LAST_DELAY = 8;
+    real slow_pclk_period;
+    longint valid_before;
+    int irq_before;
+    int errors_before;
+    int trials;
+    int failed_trials;
+    string label;
+
+    load_case("pulses");
+    if (group_count != 2)
+      abort_run("case pulses needs two groups");
+    slow_pclk_period = 23.0;
+    void'($value$plusargs("slow_pclk_ns=%f", slow_pclk_period));
+
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      // the slow pclk, changed while both resets are low
+      if (sweep == 1) begin
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        pclk_period = slow_pclk_period;
+        reset_all();
+      end
+
+      u_apb.write_register(REG_IRQ_ENABLE, IRQ_DONE);
+      program_group(0);
+      trials = 0;
+      failed_trials = 0;
+      foreach (WIDTHS_NS[w]) begin
+        for (int delay = 0; delay <= LAST_DELAY; delay++) begin
+          label = $sformatf("after a %.1f ns core reset %0d cycles past an accepted START, pclk %.1f ns",
+                            WIDTHS_NS[w], delay, pclk_period);
+          errors_before = errors + u_checker.errors + u_apb.errors + u_memory.range_errors;
+          trials++;
+
+          start_group();
+          wait_cycles(delay);
+          #(0.3 * clk_period);
+          valid_before = engine_valid_cycles;
+          irq_before = irq_rises;
+          rst_n = 1'b0;
+          #(WIDTHS_NS[w]);
+          rst_n = 1'b1;
+
+          wait_pclk(4);
+          wait_status_clear(STATUS_RESET, 20000, 0, {"RESET ", label});
+          wait_cycles(3000);
+          if (engine_valid_cycles != valid_before)
+            failure($sformatf("engine drove AXI valids in %0d cycles %s", engine_valid_cycles - valid_before, label));
+          if (irq_rises != irq_before)
+            failure($sformatf("irq rose %s", label));
+          u_apb.check_register(REG_STATUS, 32'h0);
+          u_apb.check_register(REG_IRQ_STATUS, 32'h0, IRQ_DONE);
+          if (errors + u_checker.errors + u_apb.errors + u_memory.range_errors != errors_before)
+            failed_trials++;
+        end
+      end
+      $display("start and core reset, pclk %.1f ns: %0d trials, %0d failed", pclk_period, trials, failed_trials);
+
+      // and a START now runs its group
+      poison_group(1);
+      program_group(1);
+      start_group();
+      wait_groups_done(group_budget(1), 1'b1);
+      compare_group(1, $sformatf("started after the sweep with pclk %.1f ns", pclk_period));
+    end
+  endtask
+
   // One-strip frames, each group run alone, with the memory at its full
   // rate: R beats from the cycle after each AR, one every cycle, and every
   // ready high. Partition 0 then receives every input row at one beat a
@@ -1576,6 +1653,8 @@ module conv_engine_tb;
       run_errors();
     end else if (test_name == "resets") begin
       run_resets();
+    end else if (test_name == "start_reset") begin
+      run_start_reset();
     end else if (test_name == "full_rate") begin
       run_full_rate();
     end else if (test_name == "short_resets") begin
