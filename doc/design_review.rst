@@ -156,7 +156,9 @@ Second review
      - high
      - The core's reset notice is held until the APB side acknowledges it,
        and the core's handshake ends stay idle until then.
-     - ``test=resets`` (2 ns and 8 ns pulses)
+     - ``test=resets`` (2 ns and 8 ns pulses) and ``test=start_reset``
+       (a ``START`` accepted 0 to 8 cycles before core resets of 0.3 to
+       20 ns, with ``pclk`` at 5 ns and 23 ns)
    * - S5
      - The top's IR analysis had no load for the four partitions, so the top
        could meet 2.0% with most of its current missing.

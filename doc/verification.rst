@@ -20,8 +20,8 @@ tested where it stands, by the same bench (instance ``dut.u_strip0``).
 Runs
 ----
 
-Each run is one plusargs entry of designs/conv_engine.json. The ten runs
-take about 22 s together in Verilator, as sign-off's bench check counts
+Each run is one plusargs entry of designs/conv_engine.json. The eleven runs
+take about 23 s together in Verilator, as sign-off's bench check counts
 them (``rtl_simulation_s``).
 
 ==========================================  ============================================================
@@ -41,6 +41,10 @@ Run                                         What it covers
 ``test=banks``                              three groups back to back with distinct weights; APB
                                             refusals (descriptor writes and START while pending,
                                             invalid descriptors, unmapped offsets)
+``test=start_reset``                        an accepted ``START``, then a core reset 0 to 8 cycles later
+                                            with ``rst_n`` low for 0.3, 2, 5, 8 or 20 ns; 45 trials with
+                                            ``pclk`` at 5 ns and 45 at 23 ns, each sweep followed by a
+                                            16 x 2 group
 ``test=resets``                             each reset alone in mid-traffic, after one and after two
                                             groups, short pulses, a start in the first allowed cycle
 ``test=errors``                             SLVERR on read beats and B responses; WREADY held low for
@@ -85,92 +89,69 @@ write addresses of the first output pixel of consecutive output bands of
 the partition-0 strip, over band-steps that are both full, divided by the
 tiles per band-step (99 for three layers). The run fails above 256.
 
-A start and a core reset
-~~~~~~~~~~~~~~~~~~~~~~~~
+The ``start_reset`` run tests one rule of the interface's Resets section:
+after a core reset the core takes no start until its reset notice has
+fallen, and the APB side clears ``PENDING`` before it lets the notice fall,
+so a ``START`` accepted before the reset is dropped. A start that the core
+took before ``rst_n`` fell is aborted by the reset. Either way no group runs
+after the reset. Each trial accepts a ``START``, waits 0 to 8 ``clk`` cycles
+after its access phase and 0.3 of a cycle more, and pulls ``rst_n`` low for
+0.3 ns (no rising ``clk`` edge while it is low), 2, 5, 8 or 20 ns. It then
+waits for ``RESET`` to fall and checks for 3,000 cycles that the engine
+drives no AXI valid and ``irq`` does not rise, and that ``STATUS`` reads 0
+and ``IRQ_STATUS.DONE`` is clear. The sweep runs with ``pclk`` at its rated
+5 ns and again, after both resets, at ``+slow_pclk_ns`` (23 ns unless
+given), since either clock may run slower than rated in any ratio to the
+other; with the slow ``pclk`` the core leaves reset long before the APB side
+has seen the notice. After each sweep a ``START`` must run group 1 of the
+case ``pulses`` and write its expected frame, so an engine that never ran
+would fail. The run steps from the ``START``'s APB access alone and runs
+unchanged on a netlist.
 
-The bench's files are locked, so a second bench of the top,
-tests/start_reset_tb.sv, holds a test that the locked bench lacks. It uses
-the locked bench's package, slave memory, protocol checker and APB driver
-unchanged, and sign-off runs it beside the locked bench as an extra bench
-(``[[extra_bench]]`` in signoff/conv_engine.toml, conv_engine_eco.toml and
-conv_engine_1200.toml) with one run, ``+slow_pclk_ns=23``. Sign-off runs an
-extra bench in its coverage and mutant checks only, as ``make ci`` does for
-the 1.06 GHz top and the changed design's top; the bench check runs the
-locked bench alone, and a release run counts only the locked bench. ``make
-start-reset-bench`` builds and runs the second bench alone in the simulator.
-
-It tests one rule of the interface's Resets section: after a core reset the
-core takes no start until its reset notice has fallen, and the APB side
-clears ``PENDING`` before it lets the notice fall, so a ``START`` accepted
-before the reset is dropped. A start that the core took before ``rst_n``
-fell is aborted by the reset. Either way no group runs after the reset. The
-locked bench has one trial of this: an 8 ns core reset 0.7 of a cycle after
-a ``START``. The second bench sweeps 45 trials: ``rst_n`` low for 0.3 ns (no
-rising ``clk`` edge while it is low), 2, 5, 8 and 20 ns, each 0 to 8 ``clk``
-cycles after the ``START``'s access. After each it waits for ``RESET`` to
-fall and checks for 1,500 cycles that the engine drives no AXI valid,
-``irq`` stays low, ``STATUS`` reads 0 and ``IRQ_STATUS.DONE`` is clear. It
-runs the sweep with ``pclk`` at its rated 5 ns and again at 23 ns, since
-either clock may run slower than rated in any ratio to the other; with the
-slow ``pclk`` the core leaves reset long before the APB side has seen the
-notice. After each sweep a ``START`` must run the 16 x 2 group of the case
-``pulses`` and write its expected frame, so that an engine that never ran
-would fail.
-
-The bench was seen to fail on the fault that it is there for, a mutant of
-``cdc`` whose core side counts itself quiet whenever it has not acknowledged
-an APB notice, its own notice up or not
-(tests/faults/cdc_core_quiet.patch)::
+The run was seen to fail on the fault that it is there for, planted as a
+``[[fault]]`` of every top configuration (tests/faults/cdc_core_quiet.patch):
+``cdc``'s core side counts itself quiet whenever it has not acknowledged an
+APB notice, its own notice up or not::
 
    assign core_quiet = !core_notice && !core_notice_acknowledge_seen && !apb_notice_seen || !apb_notice_acknowledge;
 
 With it the core takes the pending start while its notice is up and runs the
-group. With ``clk`` at 943 ps the locked bench passes all ten runs; at the
-grade's 833 ps its ``resets`` run fails on its single trial. The second
-bench fails 29 of the 45 trials at 5 ns and all 45 at 23 ns with ``clk`` at
-943 ps (27 and 45 at 833 ps), and the group after the slow sweep writes a
-wrong frame. On the RTL every trial passes at both periods. The patch is
-listed as a ``[[fault]]`` of signoff/conv_engine.toml, whose command is
-``make start-reset-bench``: sign-off's faults check runs it on a clean copy
-of the project, where it must pass, and on a copy with the patch applied,
-where it must fail and print ``BENCH FAIL: engine drove AXI valids``. ``make
-ci`` runs the faults check with the top's bench. A fault cannot name the
-mutant check here, because a run that fails with no mutant on ends that
-check in an error, which sign-off does not count as a catch.
+group. Sign-off's faults check requires ``bench:run/test=start_reset`` to
+pass on a clean copy and to fail with the patch applied; in signoff/
+conv_engine_eco.toml and conv_engine_1200.toml the fault's ``make eco-src``
+writes the patched copy again from the faulty source. With the fault the
+run fails 29 of its 45 trials at 5 ns and all 45 at 23 ns with ``clk`` at
+943 ps (27 and 45 at 833 ps), the first of them with ``BENCH FAIL: engine
+drove AXI valids in 174 cycles after a 0.3 ns core reset 0 cycles past an
+accepted START, pclk 5.0 ns``. At 943 ps every other run of the bench
+passes with the fault, in both designs, so the ``start_reset`` run alone
+catches it there; at the grade's 833 ps the ``resets`` run fails too, on
+its single trial of a core reset behind a ``START``.
 
 Results
 -------
 
 On the RTL of release 1.3 both levels pass ``signoff run ... --only
-lock,design,bench,coverage,mutants,faults`` with the ten runs, as ``make
-ci`` runs it; at the top the coverage and mutant checks also run the second
-bench, and the faults check its fault. The figures are those of sr-1,
-``.ci/run`` on a clean clone of 71050f7 (runs/start-reset.rst). Coverage and
-the mutants caught are the same as without the second bench, as ci-1.3 gave
-them on 978643f.
+lock,design,bench,coverage,mutants,faults`` with the eleven runs, as ``make
+ci`` runs it. The figures are those of tb-1, on commit 71fe809
+(runs/start-reset.rst). Coverage and the mutants caught are the same as
+with the ten runs before ``start_reset`` (ci-1.3 on 978643f).
 
 =====================  ==========================  ==========================
 Check                  conv_engine                 strip_unit
 =====================  ==========================  ==========================
-bench (10 runs)        pass, 20.0 s                pass, 20.4 s
+bench (11 runs)        pass, 22.8 s                pass, 23.2 s
 coverage, lines        99.8% (1,303 of 1,306)      100% (528 of 528)
 coverage, branches     99.3% (576 of 580)          100% (224 of 224)
 mutants, all           30 of 30 (bar 26)           28 of 30 (bar 26)
 mutants, control       17 of 20 (bar 14)           18 of 20 (bar 14)
-faults                 1 of 1 (the second bench)   none listed
+faults                 1 of 1 (``start_reset``)    none listed
 =====================  ==========================  ==========================
 
-The whole sign-off runs of release 1.3's layouts (runs/mend.rst) ran the
-same runs on the synthesized and the final netlists, from every start, and
-gatesim passed in each: the frozen top with the ten runs (20 of 20 items)
-in mend-1 and again in frz-1.3, and the frozen partition with the ten runs
-(20 of 20) in frz-1.3. The partition's mend-1 sign-off had run the bench's
-earlier eight (16 of 16), because the last two were added to the bench
-while mend-1 ran. At 71050f7, with every layout built again on a new
-machine, gatesim passed again in each whole sign-off run (sr-2 to sr-4,
-runs/start-reset.rst): 20 of 20 items for the frozen levels and 22 of 22
-for the changed and grade levels. Sign-off's gatesim runs the locked bench
-alone, so the second bench has not run on a netlist.
+The whole sign-off runs at 71fe809 (runs/start-reset.rst) ran the same
+eleven runs on the synthesized and the final netlists from every start, and
+gatesim passed in each: 22 of 22 items for the frozen top (tb-5) and the
+frozen partition (tb-6).
 
 The uncovered lines at the top are the ``default`` items of three fully
 decoded state machines, and one branch for a partition still busy 32 cycles
@@ -180,7 +161,7 @@ stalls.
 Surviving mutants
 -----------------
 
-Seven mutants survive across both levels in the draw with the ten runs. The
+Seven mutants survive across both levels in the draw with the eleven runs. The
 first row below survived only the earlier draw, and the last row only the
 new one, whose RTL has the row gap. For each we looked for a test at the
 ports and found none, for the reason given. They remain listed here as
@@ -437,20 +418,21 @@ its 1,024 pixels.
 Results of the late change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both levels run ``signoff run ... --only lock,design,bench,coverage,mutants``
-on the copy, which is what ``make eco-ci`` runs. With ``full_rate`` and
-``short_resets`` the copy's bench has eleven runs, and the rounding case
-keeps its seed and data. The figures are those of sr-1, with the second
-bench in the top's coverage and mutant checks.
+Both levels run ``signoff run ... --only
+lock,design,bench,coverage,mutants,faults`` on the copy, which is what
+``make eco-ci`` runs. With ``rounding`` added at the end, the copy's bench
+has twelve runs, and the rounding case keeps its seed and data. The figures
+are those of tb-1, on commit 71fe809 (runs/start-reset.rst).
 
 =====================  ==========================  ==========================
 Check                  conv_engine_eco             strip_unit_eco
 =====================  ==========================  ==========================
-bench (11 runs)        pass, 24.3 s                pass, 24.6 s
+bench (12 runs)        pass, 28.2 s                pass, 25.0 s
 coverage, lines        99.8% (1,304 of 1,307)      100% (529 of 529)
 coverage, branches     99.3% (576 of 580)          100% (224 of 224)
 mutants, all           30 of 30 (bar 26)           28 of 30 (bar 26)
 mutants, control       17 of 20 (bar 14)           18 of 20 (bar 14)
+faults                 1 of 1 (``start_reset``)    none listed
 =====================  ==========================  ==========================
 
 The survivors are those of the frozen design listed above, and the draw put
@@ -481,9 +463,9 @@ expected byte changed::
    BENCH FAIL: layer 3 has 0 requantizer inputs of kind even, under 32
    BENCH FAIL: half up at layer 3 alone changes only 0 output bytes
 
-In the changed design's sign-off runs of mend-3 (runs/mend.rst) the
-gate-level runs passed at both levels, gatesim 22 of 22 items each: the
-eleven runs on the synthesized and the final netlists from every start. At
+In the changed design's release runs of tb-3 (runs/start-reset.rst) the
+gate-level runs passed at both levels, gatesim 24 of 24 items each: the
+twelve runs on the synthesized and the final netlists from every start. At
 the top the changed partition is simulated from its RTL in all four places,
 since the top's configuration names no netlist for the block. The changed
 partition's netlist runs in all four places in ``make targets-eco`` (scan
@@ -497,10 +479,11 @@ The 1.2 GHz grade
 The grade implements the changed design's function, so its bench is the
 changed design's, which is locked: sign-off of ``strip_unit_1200`` and
 ``conv_engine_1200`` runs the same bench, coverage and mutant draw on the
-grade's netlists (mend-2 and mend-4, runs/mend.rst). Both passed: bench 14
-and 15 items, coverage at the figures of the late change above, mutants 28
-of 30 and 30 of 30 (control 18 of 20 and 17 of 20), and gate-level runs on
-the synthesized and the final netlists, 22 items at each level. The
+grade's netlists, with ``clk`` at 833 ps. In the release runs of tb-4
+(runs/start-reset.rst) both passed: bench 15 and 16 items, coverage at the
+figures of the late change above, mutants 28 of 30 and 30 of 30 (control 18
+of 20 and 17 of 20), gate-level runs on the synthesized and the final
+netlists, 24 items at each level, and at the top the fault, 1 of 1. The
 surviving mutants are the same ones as in the table above. CI runs the
 grade's lock and its ``--early`` checks only (``make early-1200``), since
 its bench is the one that ``make eco-ci`` already runs.

@@ -783,3 +783,47 @@ of targets, open items and weak points, is kept in history.rst.
      - 0
      - 4,812
      - start-reset.rst
+   * - tb-1
+     - 71fe809
+     - both designs (bench)
+     - ``make bench-strip_unit bench-conv_engine bench-eco-strip_unit bench-eco-conv_engine`` with the bench's ``start_reset`` run: bench, coverage, mutants and the fault at both tops (1 of 1) pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - start-reset.rst
+   * - tb-2
+     - 71fe809
+     - strip_unit (placement), both designs (bench)
+     - ``.ci/run`` on a clean clone with an empty HOME, 23.7 min on seven cores: passed, the fault caught at both tops, the placement DEF mend-1's file (floorplan check 0 missed)
+     - +31.2 (placement estimate)
+     - 0
+     - -5.1 (before hold repair)
+     - n/a
+     - n/a
+     - 5,503 (placed)
+     - start-reset.rst
+   * - tb-3
+     - 71fe809
+     - strip_unit_eco, conv_engine_eco
+     - ``make signoff-eco ECO_SIGNOFF_FLAGS=--release``: both release runs SIGNOFF PASS with the lock and the record compared, gatesim 24 of 24 at each level, the fault caught; flat timing passes
+     - partition +44.1, top +59.5
+     - 0
+     - partition +10.9, top +10.8 (FF)
+     - 0
+     - 0
+     - 5,726 and 4,812
+     - start-reset.rst
+   * - tb-4
+     - 71fe809
+     - strip_unit_1200, conv_engine_1200
+     - ``make signoff-strip_unit_1200 signoff-conv_engine_1200 GRADE_SIGNOFF_FLAGS=--release``: both release runs SIGNOFF PASS with the lock and the record compared, gatesim 24 of 24 at each level, the fault caught
+     - partition +4.3, top +37.4
+     - 0
+     - partition +6.9, top +6.8 (FF)
+     - 0
+     - 0
+     - 5,244 and 4,689
+     - start-reset.rst

@@ -63,21 +63,21 @@ its top's, the flat timing's and the targets' those of mend-4 (commit
 
 ## Status
 
-| Release | Commit | Design | Sign-off verdicts that stand | Run |
+| Release | Design commit | Design | Sign-off verdicts that stand | Release runs, and the commit each covered |
 |---|---|---|---|---|
-| 1.0 | 55aceed | changed design at 1.06 GHz, with both defects | SIGNOFF PASS for `strip_unit_eco` and `conv_engine_eco` as release runs | clean-4, clean-6, clean-8 |
-| 1.1 | 6130aad | 1.2 GHz grade, with both defects | SIGNOFF PASS for `strip_unit_1200` and `conv_engine_1200` as release runs | rel-1.1 |
-| 1.2 | 917c860 | 1.2 GHz grade recovered for power and area, with both defects | SIGNOFF PASS for both grade configurations as release runs | rel-1.2b |
-| 1.3 | 978643f (records, documents and the top's second bench after it) | both configurations with the input FIFO and short-reset mends | SIGNOFF PASS for `strip_unit_eco`, `conv_engine_eco`, `strip_unit_1200` and `conv_engine_1200`, as `--record` runs and again as release runs with the same figures; flat timing of both passes. The frozen `strip_unit` and `conv_engine` pass too, the top with its record renewed | mend-1 to mend-4, rel-1.3a, rel-1.3b, frz-1.3; again at 71050f7 in sr-2, sr-3 |
+| 1.0 | 55aceed | changed design at 1.06 GHz, with both defects | SIGNOFF PASS for `strip_unit_eco` and `conv_engine_eco` as release runs | clean-4 (55aceed), clean-6 (492e555), clean-8 (917c860) |
+| 1.1 | 6130aad | 1.2 GHz grade, with both defects | SIGNOFF PASS for `strip_unit_1200` and `conv_engine_1200` as release runs | rel-1.1 (6130aad) |
+| 1.2 | 917c860 | 1.2 GHz grade recovered for power and area, with both defects | SIGNOFF PASS for both grade configurations as release runs | rel-1.2b (917c860, the partition's run at c8faca9) |
+| 1.3 | 978643f | both configurations with the input FIFO and short-reset mends | SIGNOFF PASS for `strip_unit_eco`, `conv_engine_eco`, `strip_unit_1200` and `conv_engine_1200`, as `--record` runs (mend-1 to mend-4) and as release runs with the lock and the record compared, with the same figures; flat timing of both passes. The frozen `strip_unit` and `conv_engine` pass too (frz-1.3, the top with its record renewed; again with the record compared in sr-2, sr-4, tb-5 and tb-6) | rel-1.3a and rel-1.3b (b9b787f); sr-2 (71050f7) and sr-3 (2ee141b); tb-3 and tb-4 (71fe809, the bench with its `start_reset` run and the fault in every top configuration) |
 
-Commit 71050f7 adds the top's second bench and its fault, and changes no
-RTL, constraint or layout script. On a new machine, with an empty build
-folder, every layout was built again from it, and the four shipped
-configurations gave SIGNOFF PASS again as release runs with the lock and the
-record compared, every figure as above (sr-2, sr-3 in
-[runs/start-reset.rst](runs/start-reset.rst)); CI's command passed on a clean
-clone of it (sr-1). The frozen partition and top passed too, the top with
-its fault caught (sr-2, sr-4).
+The figures above are those of the mend runs named in the tables. The
+release runs at 71fe809 (tb-3, tb-4 in
+[runs/start-reset.rst](runs/start-reset.rst)) and the frozen levels' whole
+sign-off at the same commit (tb-5, tb-6) gave the same figures, with the
+bench's eleven runs (twelve in the changed design's copy) on the RTL and on
+the synthesized and final netlists, and its fault caught at every top. CI's
+command passed on a clean clone of 71fe809 (tb-2). Commits after 71fe809
+change only documents and run records.
 
 Open in release 1.3:
 
@@ -92,8 +92,7 @@ release 1.2, are in [runs/history.rst](runs/history.rst). Known weak points:
 - The grid study in [runs/power-grid.rst](runs/power-grid.rst) used scratch solver runs that cannot be rebuilt, and the flow's own drop estimate read the partition at 1.75% on an earlier release's placement against sign-off's 0.77%; it was not run on release 1.3.
 - Idle power counts no glitches and rests on one 4 us slice of the workload at TT.
 - Mutants survive as listed in [doc/verification.rst](doc/verification.rst), among them one that loads the input row gap as 0, which no run can tell from 16; a mutant of the assertion-arming code would survive too.
-- The bench is locked, so the test of a `START` accepted just before a core reset stands in a second bench of the top (see [doc/verification.rst](doc/verification.rst)). Sign-off runs it in its coverage and mutant checks but not in its bench check, and a release run counts only the locked bench; the bug that it catches is planted as a fault of the 1.06 GHz top's configuration alone, which CI and that top's whole sign-off run. Sign-off's gate-level runs use the locked bench alone, so the second bench has not run on a netlist.
-- The `short_resets` bench run finds the window of a tile's output beats by a fixed sweep of cycles after an AW handshake, and the simulation has no delays, so a reset pulse too short for the flops' minimum pulse width, or reset skew, is not modelled.
+- The `short_resets` bench run finds the window of a tile's output beats by a fixed sweep of cycles after an AW handshake, and `start_reset` tries five reset widths at nine fixed delays after a `START` and two `pclk` periods. The simulation has no delays, so a reset pulse too short for the flops' minimum pulse width, or reset skew, is not modelled.
 - The top's sign-off simulates the partitions from RTL, and no check compares a block's Liberty with its layout.
 - The memories have no layout in the kit. Their GDS cells are empty, and their power and drop rest on Liberty and the specification's figures.
 - The 1.2 GHz grade keeps 4.3 ps of setup and 6.9 ps of hold in the partition, and flat timing keeps 1.6 ps of hold on the AXI read data into the top at FF. The top's clock skew is 55.7 ps at sign-off (6.7% of the period), not the 25 ps that its balancing round aims for.
@@ -107,11 +106,9 @@ release 1.2, are in [runs/history.rst](runs/history.rst). Known weak points:
     make ci
 
 runs what CI runs (`.ci/run` calls it) in about 20 to 30 minutes: the bench,
-design, lock and early checks of both levels, the changed design's bench,
-coverage and mutants, the top's second bench (`tests/start_reset_tb.sv`, in the
-coverage and mutant checks) and its fault, and the partition's placement with
-its equivalence and floorplan check. `make start-reset-bench` runs the second
-bench alone.
+coverage, mutants, faults, design, lock and early checks of both levels, the
+same bench checks on the changed design, and the partition's placement with
+its equivalence and floorplan check.
 
 | Command, outside CI | Does |
 |---|---|
