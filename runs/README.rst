@@ -827,3 +827,25 @@ of targets, open items and weak points, is kept in history.rst.
      - 0
      - 5,244 and 4,689
      - start-reset.rst
+   * - tb-5
+     - 71fe809
+     - conv_engine (frozen, 1.06 GHz)
+     - ``make signoff-conv_engine``: SIGNOFF PASS (31 checks) with the record compared, gatesim 22 of 22, the fault caught by the bench's ``start_reset`` run
+     - top +59.5
+     - 0
+     - top +10.8 (FF)
+     - 0
+     - 0
+     - 4,812
+     - start-reset.rst
+   * - tb-6
+     - 71fe809
+     - strip_unit (frozen, 1.06 GHz)
+     - ``make signoff-strip_unit``: SIGNOFF PASS (29 checks) with the record compared, gatesim 22 of 22
+     - partition +53.8
+     - 0
+     - partition +10.9 (FF)
+     - 0
+     - 0
+     - 5,716
+     - start-reset.rst
