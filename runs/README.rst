@@ -849,3 +849,14 @@ of targets, open items and weak points, is kept in history.rst.
      - 0
      - 5,716
      - start-reset.rst
+   * - tb-7
+     - b44eeea
+     - strip_unit (placement), both designs (bench)
+     - ``.ci/run`` on a clean clone with an empty HOME, 18.5 min on fourteen cores: passed, the fault caught at both tops
+     - +31.2 (placement estimate)
+     - 0
+     - -5.1 (before hold repair)
+     - n/a
+     - n/a
+     - 5,503 (placed)
+     - start-reset.rst

@@ -178,3 +178,7 @@ Runs
      - 71fe809
      - ``make signoff-strip_unit``: the frozen partition's whole sign-off, after tb-5
      - ``strip_unit`` SIGNOFF PASS (29 checks), record compared: setup +53.8 ps, hold +10.9 ps, as in frz-1.3. Bench 14 items, gatesim 22 of 22, coverage 528 of 528 lines, mutants 28 of 30 and control 18 of 20. Not run at 71fe809: the frozen design's ``make views`` and ``make targets``, which ship nothing and read no bench.
+   * - tb-7
+     - b44eeea (documents and run records after 71fe809)
+     - ``.ci/run`` on a clean clone with an empty HOME, 18.5 min on fourteen cores
+     - Passed, with tb-2's figures and the fault caught at both tops.
